@@ -175,8 +175,26 @@ flat_libs = $(foreach vt,RVT LVT SLVT, \
               $(KIT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
             $(CHECKS_ROOT)/build/kit/fakeregfile_64x64.lib $(CHECKS_ROOT)/build/kit/fakeregfile_32x46.lib
 
+# Parasitics of the routed levels: the sign-off command's own extraction of
+# each corner (max RC at SS, min RC at FF) from the whole runs of both levels,
+# or with FLAT_PARASITICS=flow the layout flow's single extraction. The
+# partition's budgets count from the reference register of its own sign-off.
+FLAT_PARASITICS   ?= signoff
+PARTITION_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/stash_partition.full
+TOP_SIGNOFF       ?= $(CHECKS_ROOT)/build/signoff/stash_bridge.full
+ifeq ($(TOP_STAGE)-$(FLAT_PARASITICS),final-signoff)
+flat_spefs      = $(foreach corner,$(FLAT_CORNERS),$(PARTITION_SIGNOFF)/parasitics/$(corner).spef \
+                    $(TOP_SIGNOFF)/parasitics/$(corner).spef)
+flat_top_spef   = $(TOP_SIGNOFF)/parasitics/$$corner.spef
+flat_block_spef = $(PARTITION_SIGNOFF)/parasitics/$$corner.spef
+else
+flat_spefs      = $(PARTITION_SPEF) $(TOP_SPEF)
+flat_top_spef   = $(TOP_SPEF)
+flat_block_spef = $(PARTITION_SPEF)
+endif
+
 # One session a corner and mode; every session runs before the verdict
-flat-timing: $(TOP_NETLIST) $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_SPEF) \
+flat-timing: $(TOP_NETLIST) $(PARTITION_NETLIST) $(flat_spefs) \
              $(call flat_libs,SS) $(call flat_libs,FF) $(CHECKS_ROOT)/checks/flat_timing.tcl
 	mkdir -p $(CHECKS_BUILD)
 	@failed=0; start=$$(date +%s); \
@@ -184,15 +202,18 @@ flat-timing: $(TOP_NETLIST) $(PARTITION_NETLIST) $(PARTITION_SPEF) $(TOP_SPEF) \
 	  for mode in $(FLAT_MODES); do \
 	    log=$(CHECKS_BUILD)/flat_$(TOP_STAGE)_$${mode}_$${corner}.log; \
 	    if [ $$corner = SS ]; then libs="$(call flat_libs,SS)"; else libs="$(call flat_libs,FF)"; fi; \
+	    reference=$$(grep -o -m1 'reference_pin \[get_pins {[^}]*}' \
+	      $(PARTITION_SIGNOFF)/timing/$$mode/$$corner/effective.sdc | sed 's/.*{//; s/}$$//'); \
+	    FLAT_PARTITION_REFERENCE="$$reference" \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_LEFS="$(CELL_LEFS) $(MACRO_LEFS_CHECKS)" \
-	    FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF="$(TOP_SPEF)" FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) \
-	    FLAT_PARTITION_SPEF=$(PARTITION_SPEF) FLAT_SDC_DIR=$(CHECKS_ROOT)/constraints \
+	    FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF="$(flat_top_spef)" FLAT_PARTITION_NETLIST=$(PARTITION_NETLIST) \
+	    FLAT_PARTITION_SPEF=$(flat_block_spef) FLAT_SDC_DIR=$(CHECKS_ROOT)/constraints \
 	      timeout $(CHECK_TIMEOUT) $(OPENROAD_EXE) -threads $(OPENROAD_THREADS) -exit $(CHECKS_ROOT)/checks/flat_timing.tcl \
 	      > $$log 2>&1; status=$$?; \
 	    line=$$(grep -E '^FLAT (PASS|FAIL)' $$log | tail -1); \
 	    if [ $$status -ne 0 ] || ! echo "$$line" | grep -q '^FLAT PASS'; then failed=$$((failed + 1)); fi; \
 	    echo "$${line:-FLAT FAIL $$mode $$corner: no verdict, exit $$status} ($$log)"; \
-	    grep -E '^(spine|outer|scan|shift)_' $$log | grep OVER | sed 's/^/  over budget: /'; \
+	    grep -E ' OVER$$' $$log | sed 's/^/  over budget: /'; \
 	  done; \
 	done; \
 	sessions=$$(( $(words $(FLAT_CORNERS)) * $(words $(FLAT_MODES)) )); \
