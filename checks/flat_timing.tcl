@@ -92,13 +92,15 @@ if {$mode eq "shift"} {
 } else {
   set period 666.7
   set groups {
-    spine_in  in  333 {rst bus_valid bus_slice* bus_last bus_addr* bus_data* cfg_way_mask* throttle*
-                       bist_valid bist_write bist_addr* bist_value bist_last}
-    spine_out out 333 {queue_credit* bist_done bist_fail}
-    outer_out out 390 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
-    outer_in  in  390 {slice_credit_valid* slice_credit_tag*}
-    scan_in   in  460 {scan_in*}
-    scan_out  out 460 {scan_out*}
+    control_in in  345 {rst bus_valid bus_slice* bus_last bus_addr* throttle*}
+    data_in    in  430 {bus_data*}
+    mask_in    in  400 {cfg_way_mask*}
+    bist_in    in  333 {bist_valid bist_write bist_value bist_last bist_addr*}
+    spine_out  out 333 {queue_credit* bist_done bist_fail}
+    outer_out  out 450 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
+    outer_in   in  440 {slice_credit_valid* slice_credit_tag*}
+    scan_in    in  460 {scan_in*}
+    scan_out   out 460 {scan_out*}
   }
 }
 
@@ -113,13 +115,13 @@ proc boundary_pins {names} {
   return $pins
 }
 
-# Arrival where the path enters or leaves the partition: the first cell pin
-# inside it for an input, the last one for an output
+# Copy and arrival where the path enters or leaves the partition: the first
+# cell pin inside it for an input, the last one for an output
 proc boundary_arrival {path_end direction} {
   set inside {}
   foreach point [$path_end points] {
-    if {[string match "u_partition_*/*" [get_full_name [$point pin]]]} {
-      lappend inside [$point arrival]
+    if {[regexp {^u_partition_([0-7])/} [get_full_name [$point pin]] -> copy]} {
+      lappend inside [list $copy [$point arrival]]
     }
   }
   if {![llength $inside]} {
@@ -128,15 +130,69 @@ proc boundary_arrival {path_end direction} {
   return [expr {$direction eq "in" ? [lindex $inside 0] : [lindex $inside end]}]
 }
 
-# Setup: the part of the period spent outside the partition on each of the
-# worst paths of a group, against the group's budget. An input counts from
-# the capturing register's clock, an output up to the launching one's. The
-# partition's own timing takes the setup uncertainty of the mode files
-# (20 ps) from the period, so the outside part of an output leaves it out too.
+# The partition's budgets count from the register that its own sign-off took
+# as the mean clock arrival at this corner. In each copy that register's late
+# arrival is the reference of an input budget and its early arrival that of
+# an output budget, as the partition's constraints apply them.
+set references {}
+for {set p 0} {$p < 8} {incr p} {
+  set pin [get_pins -quiet u_partition_$p/$::env(FLAT_PARTITION_REFERENCE)]
+  if {[llength $pin] != 1} {
+    puts "ERROR no reference register u_partition_$p/$::env(FLAT_PARTITION_REFERENCE)"
+    exit 1
+  }
+  lappend references [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# Setup: the part of the period that each of the worst paths of a group
+# spends outside the partition, in the partition's own reference, against the
+# group's budget. The inside part is the rest of the period less the setup
+# uncertainty of the mode files (20 ps) and the path's slack.
 set uncertainty 20.0
+
+# Worst outside part, inside part and slack of the worst paths through pins,
+# with the number of paths and of those without a boundary point
+proc split_paths {pins direction count} {
+  global period uncertainty references
+  set ends [find_timing_paths -path_delay max -through $pins -group_path_count $count -endpoint_path_count 1]
+  set outside_worst ""
+  set inside_worst ""
+  set slack_worst ""
+  set unparsed 0
+  foreach path_end $ends {
+    set slack [expr {[$path_end slack] * 1e12}]
+    set boundary [boundary_arrival $path_end $direction]
+    if {$boundary eq ""} {
+      incr unparsed
+      continue
+    }
+    lassign $boundary copy arrival
+    lassign [lindex $references $copy] reference_late reference_early
+    set arrival [expr {$arrival * 1e12}]
+    if {$direction eq "in"} {
+      set outside [expr {$arrival - $reference_late}]
+      set inside  [expr {$period - $uncertainty - $outside - $slack}]
+    } else {
+      set outside [expr {$reference_early + $period - $uncertainty - $arrival - $slack}]
+      set inside  [expr {$period - $uncertainty - $outside - $slack}]
+    }
+    if {$outside_worst eq "" || $outside > $outside_worst} {
+      set outside_worst $outside
+    }
+    if {$inside_worst eq "" || $inside > $inside_worst} {
+      set inside_worst $inside
+    }
+    if {$slack_worst eq "" || $slack < $slack_worst} {
+      set slack_worst $slack
+    }
+  }
+  return [list $outside_worst $inside_worst $slack_worst [llength $ends] $unparsed]
+}
+
 set failures 0
 set boundary_worst ""
 set table {}
+set name_table {}
 foreach {group direction budget names} $groups {
   set pins [boundary_pins $names]
   if {![llength $pins]} {
@@ -144,33 +200,9 @@ foreach {group direction budget names} $groups {
     incr failures
     continue
   }
-  set ends [find_timing_paths -path_delay max -through $pins -group_path_count 400 -endpoint_path_count 1]
-  set outside_worst ""
-  set slack_worst ""
-  set unparsed 0
-  foreach path_end $ends {
-    set slack [expr {[$path_end slack] * 1e12}]
-    set arrival [boundary_arrival $path_end $direction]
-    if {$arrival eq ""} {
-      incr unparsed
-      continue
-    }
-    set arrival [expr {$arrival * 1e12}]
-    if {$direction eq "in"} {
-      set outside [expr {$arrival - [$path_end target_clk_delay] * 1e12}]
-    } else {
-      set inside  [expr {$arrival - [$path_end source_clk_latency] * 1e12}]
-      set outside [expr {$period - $uncertainty - $inside - $slack}]
-    }
-    if {$outside_worst eq "" || $outside > $outside_worst} {
-      set outside_worst $outside
-    }
-    if {$slack_worst eq "" || $slack < $slack_worst} {
-      set slack_worst $slack
-    }
-  }
-  if {![llength $ends] || $unparsed > 0} {
-    puts "ERROR $group: [llength $ends] paths, $unparsed without a boundary point"
+  lassign [split_paths $pins $direction 400] outside_worst inside_worst slack_worst paths unparsed
+  if {!$paths || $unparsed > 0} {
+    puts "ERROR $group: $paths paths, $unparsed without a boundary point"
     incr failures
     continue
   }
@@ -181,14 +213,35 @@ foreach {group direction budget names} $groups {
   if {$boundary_worst eq "" || $slack_worst < $boundary_worst} {
     set boundary_worst $slack_worst
   }
-  lappend table [format "%-10s %-4s %6d %9.1f %9.1f %5d  %s" $group $direction $budget $outside_worst \
-    $slack_worst [llength $ends] [expr {$met ? "within" : "OVER"}]]
+  lappend table [format "%-10s %-4s %6d %9.1f %9.1f %9.1f %5d  %s" $group $direction $budget $outside_worst \
+    $inside_worst $slack_worst $paths [expr {$met ? "within" : "OVER"}]]
+
+  # The same split for each port of the group, to place the budget
+  foreach name $names {
+    set name_pins [boundary_pins [list $name]]
+    if {![llength $name_pins]} {
+      continue
+    }
+    lassign [split_paths $name_pins $direction 100] outside inside slack paths unparsed
+    if {!$paths} {
+      lappend name_table [format "%-10s %-22s %s" $group $name "no timed path"]
+      continue
+    }
+    lappend name_table [format "%-10s %-22s %9.1f %9.1f %9.1f %5d" $group $name $outside $inside $slack $paths]
+  }
 }
 
 puts ""
-puts "Boundary setup ($mode, $corner): worst outside part of the period against the budget, ps"
-puts [format "%-10s %-4s %6s %9s %9s %5s  %s" group dir budget outside slack paths verdict]
+puts "Boundary setup ($mode, $corner): worst parts of the period outside and inside the partition, ps,"
+puts "from its reference register $::env(FLAT_PARTITION_REFERENCE)"
+puts [format "%-10s %-4s %6s %9s %9s %9s %5s  %s" group dir budget outside inside slack paths verdict]
 foreach line $table {
+  puts $line
+}
+puts ""
+puts "By port ($mode, $corner), ps"
+puts [format "%-10s %-22s %9s %9s %9s %5s" group port outside inside slack paths]
+foreach line $name_table {
   puts $line
 }
 
@@ -209,6 +262,27 @@ if {![llength $hold_ends]} {
   set boundary_hold 0.0
 } else {
   set boundary_hold [expr {[[lindex $hold_ends 0] slack] * 1e12}]
+}
+
+# Hold at the partitions' own endpoints and at the top's, among the paths
+# within 20 ps of failing
+proc hold_by_level {} {
+  set worst [dict create partition "" top ""]
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 20e-12]
+  foreach path_end $ends {
+    set level [expr {[string match "u_partition_*/*" [get_full_name [$path_end pin]]] ? "partition" : "top"}]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {[dict get $worst $level] eq "" || $slack < [dict get $worst $level]} {
+      dict set worst $level $slack
+    }
+  }
+  return $worst
+}
+set hold_levels [hold_by_level]
+foreach level {partition top} {
+  set slack [dict get $hold_levels $level]
+  puts [format "Worst hold at the %s endpoints: %s" $level \
+    [expr {$slack eq "" ? "over 20 ps" : [format "%.1f ps" $slack]}]]
 }
 
 # ----------------------------------------------------------------------------
