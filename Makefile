@@ -53,7 +53,7 @@ partition-place: kit
 	$(LEVEL_MAKE) LEVEL=$(PARTITION) synth floorplan place
 
 partition-route: partition-place
-	$(LEVEL_MAKE) LEVEL=$(PARTITION) cts grt route finish eco abstract
+	$(LEVEL_MAKE) LEVEL=$(PARTITION) cts grt route finish eco eco-signoff abstract
 
 top-place: partition-route
 	$(TOP_MAKE) synth floorplan-top place

@@ -151,90 +151,52 @@ bounded as given in Section 3.
 
 A partition port lies on a path of one clk period between a register at the
 top and a register in the partition. The budget is the part spent outside the
-partition. It must cover what the top needs, and leave the partition what it
-needs inside, both within 666.7 ps less 20 ps of uncertainty. The terms used
-below are estimates at the slow corner, not measured on a layout.
+partition, counted from the partition's own reference register, which its
+constraints take at the mean clock arrival of its registers. The late arrival
+of that register starts an input budget and its early arrival ends an output
+budget. The budget must cover what the top needs, and leave the partition
+what it needs inside, both within 666.7 ps less 20 ps of uncertainty.
 
-==============================================  ========  ===================================================
-Term                                            Value     Basis
-==============================================  ========  ===================================================
-register clock to output                        110 ps    SDFHx1 into 3 to 6 fF, 97 to 118 ps, with 5% derate
-buffered wire on M4 to M7                       50 ps     per 100 um, layer RC of the platform with BUFx4
-top port buffer                                 25 ps     BUFx4 at the slow corner
-clock alignment between the levels              30 ps     window of port registers around the mean on ASAP7
-register setup                                  30 ps
-==============================================  ========  ===================================================
+The budgets were first estimated from the plan (333 ps at the spine edge,
+390 ps at the outer edge). Flat timing of the routed top with the routed
+partition then showed the top taking more than that on most groups, while
+the partition's own input and output paths were short enough that the paths
+kept slack. The budgets are therefore taken from that measurement, of the top
+of run t16 with the partition of run p09 at SS (run c09), with 10 to 15 ps
+added, and the partition is laid out to them (run p13). The groups, the part
+that the top took outside and the budget are listed below, in picoseconds.
 
-The spine-edge inputs come from the station and throttle registers in the
-spine, up to 200 um from the partition's pin, and reach the input registers of
-all four slice bands. The spine-edge outputs go to the station registers over
-the same distance. The outer-edge ports meet the top's slice ports in the strip
-beside the partition, where the specification's 330 ps applies after the port
-buffer. The scan pins are wired to the top's test pins on the north edge, up to
-760 um away.
+==========  ===========================================================  =======  ======
+Group       Ports                                                        Outside  Budget
+==========  ===========================================================  =======  ======
+control in  rst, bus_valid, bus_slice, bus_last, bus_addr, throttle      334.4    345
+data in     bus_data                                                     414.2    430
+mask in     cfg_way_mask                                                 384.2    400
+BIST in     bist_valid, bist_write, bist_addr, bist_value, bist_last     312.4    333
+spine out   queue_credit, bist_done, bist_fail                           277.7    333
+outer out   slice_valid, slice_last, slice_alloc, slice_tag,             434.1    450
+            slice_way_mask, slice_addr, slice_data
+outer in    slice_credit_valid, slice_credit_tag                         424.1    440
+scan in     scan_in (func and mbist modes)                               327.4    460
+scan out    scan_out (func and mbist modes)                              287.8    460
+shift       every port but clk (shift mode)                              2276.8   3000
+==========  ===========================================================  =======  ======
 
-The port groups are listed below.
+The data inputs cross the spine to the farthest pair (about 500 um) and reach
+the data input register, which feeds the write ports of all sixteen data
+macros, so their budget is the largest on the spine edge. The way mask comes
+from the ring station in the south band. At the outer edge the specification's
+330 ps comes first, and the rest is the top's port buffers and the wire from
+the partition's pin to the die edge. The outer-edge figures also hold the
+offset between the two levels' reference registers, because the top is
+balanced on its own registers' mean clock arrival and not on the partition's.
 
-==========  ================================================================================
-Group       Ports
-==========  ================================================================================
-spine in    rst, bus_valid, bus_slice, bus_last, bus_addr, bus_data, cfg_way_mask, throttle,
-            bist_valid, bist_write, bist_addr, bist_value, bist_last
-spine out   queue_credit, bist_done, bist_fail
-outer out   slice_valid, slice_last, slice_alloc, slice_tag, slice_way_mask, slice_addr,
-            slice_data
-outer in    slice_credit_valid, slice_credit_tag
-scan        scan_in, scan_out (func and mbist modes)
-shift       every port but clk (shift mode)
-==========  ================================================================================
-
-The derivation for each group is given below, with times in picoseconds.
-
-==========  ====================  ======  ======  =====================  ===========  ==========
-Group       Needed outside        Budget  Left    Needed inside          Spare out    Spare in
-==========  ====================  ======  ======  =====================  ===========  ==========
-spine in    110 + 100 + 30 = 240  333     313.7   90 + 30 = 120          93           194
-spine out   100 + 30 + 30 = 160   333     313.7   110 + 50 = 160         173          154
-outer out   330 + 25 + 30 = 385   390     256.7   110 + 50 = 160         5            97
-outer in    330 + 25 + 30 = 385   390     256.7   50 + 30 = 80           5            177
-scan        50 + 380 + 30 = 460   460     186.7   110 + 50 = 160         0            27
-shift       2000 + 1000 = 3000    3000    6980    as above               0            large
-==========  ====================  ======  ======  =====================  ===========  ==========
-
-Needed outside is the launching register and spine wire with alignment (spine
-in), the spine wire with setup and alignment (spine out), or the
-specification's 330 ps with the port buffer and alignment (outer edge). For the
-scan pins it is the top's 50 ps, 760 um of wire and alignment. Needed inside is
-the wire to or from the farthest register of the group (180 um across the four
-slice bands for the spine inputs, 100 um elsewhere) with setup or clock to
-output. Left is the period less the budget and the uncertainty.
-
-The spine-edge budgets are half the period, which leaves both sides a margin. The outer-edge budgets
-give the top only the margin of rounding up, because the specification's
-330 ps is fixed and the top's own part there is a buffer and a few micrometres
-of wire. The scan budgets hold only if each chain starts and ends within about
-100 um of its pins, which the chain stitching must respect. In shift mode the
-partition allows the top's 2.0 ns plus 1.0 ns for the wire across the die.
-
-Flat timing of the routed top with its eight routed partitions (run c08)
-measured the part that each group spends outside the partition at SS. The
-table below sets it beside the budget.
-
-==========  ======  ===============  =================
-Group       Budget  Used outside     Slack of the path
-==========  ======  ===============  =================
-spine in    333     501.5            15.9
-spine out   333     -141.4           81.2
-outer out   390     14.6             0.0
-outer in    390     494.0            14.6
-scan in     460     410.9            126.4
-scan out    460     -111.6           109.2
-==========  ======  ===============  =================
-
-The spine-edge and outer-edge inputs use far more than their budgets
-outside, while the partition's own input paths are
-short enough that the paths keep slack. These two budgets must therefore be
-derived again from the routed top, and the partition laid out to them.
+The inside part is checked by the partition's own sign-off against these
+budgets, and the outside part by flat timing of both routed levels
+(checks/flat_timing.tcl), which fails where the top takes more than a budget.
+A first trial with budgets measured from each capturing register's clock
+instead of the reference register (520 ps for bus_data, run p11) left the
+partition no window between setup and hold at its data input register.
 
 All budgets have a minimum of 0, so hold at every port is checked as if the
 data changed right at the clock edge. The budgets are written as port limits in
