@@ -98,7 +98,7 @@ if {$mode eq "shift"} {
     bist_in    in  333 {bist_valid bist_write bist_value bist_last bist_addr*}
     spine_out  out 333 {queue_credit* bist_done bist_fail}
     outer_out  out 450 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
-    outer_in   in  440 {slice_credit_valid* slice_credit_tag*}
+    outer_in   in  390 {slice_credit_valid* slice_credit_tag*}
     scan_in    in  460 {scan_in*}
     scan_out   out 460 {scan_out*}
   }

@@ -32,7 +32,12 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 set slice_inputs  [get_ports {slice_credit_*}]
 set slice_outputs [get_ports {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}]
 
-set_input_delay  {*}$outside -max 440 $slice_inputs
+# The credit inputs come from the top's ports, whose 330 ps leave a narrow
+# window between setup at SS and hold at FF. They keep the planned budget:
+# at 440 ps the partition shortened their paths inside, the top needed
+# 30 ps more hold delay in front of them and missed setup by 17.6 ps (run
+# t18), and with a minimum of -30 ps the partition missed both (run p14).
+set_input_delay  {*}$outside -max 390 $slice_inputs
 set_input_delay  {*}$outside -min 0   $slice_inputs
 set_output_delay {*}$outside -max 450 $slice_outputs
 set_output_delay {*}$outside -min 0   $slice_outputs

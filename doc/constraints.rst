@@ -176,7 +176,7 @@ BIST in     bist_valid, bist_write, bist_addr, bist_value, bist_last     312.4  
 spine out   queue_credit, bist_done, bist_fail                           277.7    333
 outer out   slice_valid, slice_last, slice_alloc, slice_tag,             434.1    450
             slice_way_mask, slice_addr, slice_data
-outer in    slice_credit_valid, slice_credit_tag                         424.1    440
+outer in    slice_credit_valid, slice_credit_tag                         424.1    390
 scan in     scan_in (func and mbist modes)                               327.4    460
 scan out    scan_out (func and mbist modes)                              287.8    460
 shift       every port but clk (shift mode)                              2276.8   3000
@@ -190,6 +190,15 @@ from the ring station in the south band. At the outer edge the specification's
 the partition's pin to the die edge. The outer-edge figures also hold the
 offset between the two levels' reference registers, because the top is
 balanced on its own registers' mean clock arrival and not on the partition's.
+
+The credit inputs keep the planned 390 ps, although the top takes more.
+They come from the top's ports, whose 330 ps leave a narrow window between
+setup at SS and hold at FF. At 440 ps the partition shortened their paths
+inside, its hold requirement at the pin rose by about 30 ps at FF, and the
+delay cells that the top then needed in front of them made setup at SS miss
+by 17.6 ps (run t18). A minimum budget of -30 ps, which moved that hold delay
+into the partition, left the partition itself missing both checks (run
+p14). Flat timing therefore reports this group over its budget.
 
 The inside part is checked by the partition's own sign-off against these
 budgets, and the outside part by flat timing of both routed levels

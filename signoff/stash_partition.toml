@@ -67,7 +67,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["slice_credit_*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.440]
+input_ns  = [0.0, 0.390]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
