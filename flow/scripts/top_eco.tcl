@@ -263,15 +263,15 @@ proc faster_inputs {margin} {
 }
 
 # ----------------------------------------------------------------------------
-# Ring input hold
+# Input hold
 # ----------------------------------------------------------------------------
 
 # The ring inputs keep nearly 2 ns of setup slack in every mode, so their
 # shift hold alone takes a margin, from delay cells at each register's data
 # pin. A margin on every shift end padded the outputs too and cost func setup
-# (run t11).
-proc delay_ring_inputs {margin} {
-  set ports [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+# (run t11). The other inputs get delay cells where they miss hold on
+# sign-off's extraction.
+proc delay_inputs {ports margin name} {
   set ends {}
   foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max $margin] {
@@ -281,12 +281,12 @@ proc delay_ring_inputs {margin} {
   foreach end $ends {
     for {set count 0} {$count < 4 && [get_property [get_pins $end] slack_min] < $margin} {incr count} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $end] \
-        -buffer_name ring_hold -net_name ring_hold_net
+        -buffer_name ${name}_hold -net_name ${name}_hold_net
       incr added
     }
-    puts [format "Ring: %s %.1f ps" $end [get_property [get_pins $end] slack_min]]
+    puts [format "Input hold: %s %.1f ps" $end [get_property [get_pins $end] slack_min]]
   }
-  puts "Ring: $added delay cells on [llength $ends] ends"
+  puts "Input hold: $added delay cells on [llength $ends] ends"
 }
 
 # ----------------------------------------------------------------------------
@@ -320,7 +320,10 @@ switch -glob $step {
     faster_inputs $setup_margin
   }
   *:ring {
-    delay_ring_inputs $::env(ECO_HOLD_MARGIN)
+    delay_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}] $::env(ECO_HOLD_MARGIN) ring
+  }
+  *:input_hold {
+    delay_inputs [all_inputs -no_clocks] $::env(ECO_INPUT_HOLD_MARGIN) input
   }
   default {
     repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

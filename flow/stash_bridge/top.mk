@@ -80,7 +80,7 @@ top-eco:
 # A round reroutes the nets that it touched, which sign-off sees only in the
 # next round (run t15).
 ECO_SIGNOFF_OUT    = $(PROJECT_ROOT)/build/signoff/stash_bridge.eco
-ECO_SIGNOFF_STEPS ?= func:inputs@slow fill
+ECO_SIGNOFF_STEPS ?= func:input_hold@fast shift:input_hold@fast func:inputs@slow fill
 ECO_SIGNOFF_ROUNDS ?= 2
 top-eco-signoff:
 	for round in $$(seq $(ECO_SIGNOFF_ROUNDS)); do \
@@ -95,7 +95,7 @@ eco-signoff-round:
 	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
 	    ECO_STEP=$${step%@*} ECO_FROM=$$from ECO_TO=$$to \
 	    $$([ "$$corner" != "$$step" ] && echo CORNERS=$$corner) > /dev/null || exit 1; \
-	  grep -E '^(Before|After|Inputs: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
+	  grep -E '^(Before|After|Inputs: [0-9]|Input hold: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
 	  from=$$to; \
 	done
 	$(FLOW) do-6_report do-gds
