@@ -78,9 +78,10 @@ top-eco:
 # flow's extraction put the port reference register 22 ps earlier at SS than
 # sign-off's, so 20 input paths that kept 15 ps here missed there (run t14).
 # A round reroutes the nets that it touched, which sign-off sees only in the
-# next round (run t15).
+# next round (run t15). The shift step keeps the asynchronous inputs within
+# their bound behind the longer register tree of a 25 ps lead (run t19).
 ECO_SIGNOFF_OUT    = $(PROJECT_ROOT)/build/signoff/stash_bridge.eco
-ECO_SIGNOFF_STEPS ?= func:input_hold@fast shift:input_hold@fast func:inputs@slow fill
+ECO_SIGNOFF_STEPS ?= func:input_hold@fast shift:input_hold@fast func:inputs@slow shift:inputs@slow fill
 ECO_SIGNOFF_ROUNDS ?= 2
 top-eco-signoff:
 	for round in $$(seq $(ECO_SIGNOFF_ROUNDS)); do \
