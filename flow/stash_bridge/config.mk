@@ -143,3 +143,6 @@ export ECO_HOLD_MARGIN     = 16
 # below left slice_credit_tag into the partitions 4.5 ps short at FF without
 # it (run t16).
 export ECO_INPUT_HOLD_MARGIN = 5
+
+# Setup and hold margin of the last round's input windows, ps
+export ECO_WINDOW_MARGIN     = 5

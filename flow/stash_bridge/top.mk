@@ -13,7 +13,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../tools/tools.mk)
 NUM_CORES      = 6
 SYNTH_THREADS  = 6
 
-.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff eco-signoff-round timing-routed top-views image-routed
+.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff top-eco-window eco-signoff-round timing-routed top-views image-routed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -87,6 +87,12 @@ top-eco-signoff:
 	for round in $$(seq $(ECO_SIGNOFF_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-round ECO_ROUND=$$round || exit 1; \
 	done
+
+# A last round on sign-off's extraction, with both corners loaded, opens the
+# windows of input paths that the rounds left short at SS (run t20)
+top-eco-window:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-round ECO_ROUND=window \
+	  ECO_SIGNOFF_STEPS="func:window shift:window fill"
 
 eco-signoff-round:
 	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
