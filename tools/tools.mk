@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # make -f tools/tools.mk LEVEL=stash_partition synth | floorplan | place | image
-#   | cts | grt | route | finish | eco | eco-signoff | abstract | routed-timing
+#   | cts | grt | route | finish | eco | abstract | routed-timing
 
 LEVEL          ?= stash_partition
 PROJECT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -48,7 +48,7 @@ SYNTH_SDC        = $(SDC_FILE)
 SYNTH_SDC_DIR    = /opt/signoff
 SYNTH_MACRO_LIBS = $(MACRO_LIBS)
 
-.PHONY: synth synth-sweep floorplan place image timing cts grt route finish eco eco-signoff abstract routed-timing
+.PHONY: synth synth-sweep floorplan place image timing cts grt route finish eco abstract routed-timing
 
 # The stages share one database, so a parallel make still runs them in order
 .NOTPARALLEL:
@@ -172,25 +172,12 @@ eco:
 	$(FLOW) do-6_report do-gds
 	$(HAND_OFF)
 
-# A second repair on the sign-off command's own extraction of each corner,
-# which is then taken again from the repaired layout for the views
-SIGNOFF_EXTRACTION = $(PROJECT_ROOT)/build/signoff/$(LEVEL).extraction
-EXTRACT = cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --only parasitics \
-            --out $(SIGNOFF_EXTRACTION) > /dev/null
-eco-signoff:
-	$(EXTRACT)
-	$(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_5_eco ECO_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics
-	$(FLOW) do-6_report do-gds
-	$(HAND_OFF)
-	$(EXTRACT)
-
-# Abstract and timing views, each corner in a session of its own, on the
-# sign-off command's extraction of the final layout
+# Abstract and timing views, each corner in a session of its own
 VIEW_CORNERS ?= slow typ fast
 abstract:
 	for corner in $(VIEW_CORNERS); do \
 	  $(FLOW) run RUN_SCRIPT=$(ABSTRACT_TCL) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEW_OUT=$(OUT) VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || exit 1; \
+	    CORNERS=$$corner VIEW_OUT=$(OUT) || exit 1; \
 	done
 
 # Setup and hold of each mode at both corners on the routed database
