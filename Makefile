@@ -53,13 +53,13 @@ partition-place: kit
 	$(LEVEL_MAKE) LEVEL=$(PARTITION) synth floorplan place
 
 partition-route: partition-place
-	$(LEVEL_MAKE) LEVEL=$(PARTITION) cts grt route finish eco eco-signoff abstract
+	$(LEVEL_MAKE) LEVEL=$(PARTITION) cts grt route finish eco abstract
 
 top-place: partition-route
 	$(TOP_MAKE) synth floorplan-top place
 
 top-route: top-place
-	$(TOP_MAKE) cts grt route finish top-eco top-eco-signoff top-eco-window
+	$(TOP_MAKE) cts grt route finish top-eco top-eco-signoff
 
 place: partition-place top-place
 

@@ -31,50 +31,21 @@ sdc  = ["constraints/stash_partition_mbist.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Spine edge, one register stage from the bus stations and throttles. The
-# budgets are what the routed top takes outside the partition at SS.
+# Spine edge, one register stage from the bus stations and throttles
 [[timing.port]]
-name      = ["bus_data"]
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.430]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = ["cfg_way_mask"]
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.400]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = ["rst", "bus_*", "throttle"]
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.345]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
-[[timing.port]]
-name      = ["queue_credit", "bist_*"]
+name      = ["rst", "bus_*", "cfg_way_mask", "throttle", "queue_credit", "bist_*"]
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# Outer edge, the top's 330 ps plus its port buffers and the clock offset
-# between the levels
-[[timing.port]]
-name      = ["slice_credit_*"]
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.390]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 4.0
-
+# Outer edge, the top's 330 ps plus its port buffer and clock alignment
 [[timing.port]]
 name      = ["slice_*"]
 modes     = ["func", "mbist"]
-output_ns = [0.0, 0.450]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -12,25 +12,18 @@ foreach corner $::env(CORNERS) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# A round on sign-off's extraction reads its SPEF of each corner instead
-proc read_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    if {[info exists ::env(ECO_SPEF_DIR)]} {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
-    } else {
-      read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-    }
-  }
-}
-
 # The constraints are read again on the extracted layout, so that the port
 # budgets count from this layout's mean register arrival, as at sign-off; the
 # parasitics are read once more because the constraints set the port loads.
-read_parasitics
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_parasitics
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 
 set block [ord::get_db_block]
 

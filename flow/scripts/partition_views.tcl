@@ -22,13 +22,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The view is written without driving cells, because the model would count
 # the clock port's driver into every arc, and with one corner loaded, because
-# the model otherwise takes the slow clock-to-output at every corner. The
-# parasitics are the sign-off command's own extraction of that corner.
+# the model otherwise takes the slow clock-to-output at every corner.
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF_DIR)/$suffix.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Views

@@ -188,20 +188,11 @@ proc trim {} {
 # such path take the next faster threshold voltage instead, one at a time.
 # The least swap that reaches the margin is taken, else the one that gains
 # most, so that hold at the fast corner keeps what it can.
-set ::upsize_weak 0
 proc faster_master {master} {
   # A hold buffer that the repair left on an input path gives way to a plain
   # buffer first; those paths keep about 70 ps of hold at FF (run t15)
   if {[regexp {^HB[0-9]xp67_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
     return BUFx2_ASAP7_75t_$flavour
-  }
-  # In the window step a weak gate of the barred sub-unit sizes takes its x1
-  # size first: an XOR2xp5 held link_addr[40] 4.4 ps short (run t20)
-  if {$::upsize_weak && [regexp {^(\w+)xp[0-9]+_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
-    set sized ${base}x1_ASAP7_75t_$flavour
-    if {[get_lib_cells -quiet */$sized] ne ""} {
-      return $sized
-    }
   }
   set faster [string map {_75t_R _75t_L _75t_L _75t_SL} $master]
   if {$faster eq $master || [get_lib_cells -quiet */$faster] eq ""} {
@@ -272,53 +263,15 @@ proc faster_inputs {margin} {
 }
 
 # ----------------------------------------------------------------------------
-# Input windows
-# ----------------------------------------------------------------------------
-
-# With both corners loaded, an input path short of the setup margin at SS
-# gives up hold buffers whose delay at FF its hold slack can spare, the
-# latest first; faster cells then follow as in the input step. Sign-off
-# found such paths 3 to 5 ps short behind the spine's longer register tree
-# (run t20).
-proc open_input_windows {margin} {
-  set removed {}
-  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $margin] {
-    set end [get_full_name [[$path_end path] pin]]
-    set setup [get_property [get_pins $end] slack_max]
-    set hold  [get_property [get_pins $end] slack_min]
-    foreach inst [lreverse [input_path_cells [get_pins $end]]] {
-      set name [get_full_name $inst]
-      if {$setup >= $margin || ![string match "*hold*" $name] || $name in $removed} {
-        continue
-      }
-      set early [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
-      set late  [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
-      if {$hold - $early < $margin} {
-        continue
-      }
-      lappend removed $name
-      set setup [expr {$setup + $late}]
-      set hold  [expr {$hold - $early}]
-    }
-    puts [format "Window: %s setup %.1f hold %.1f ps expected" $end $setup $hold]
-  }
-  if {[llength $removed]} {
-    remove_buffers [get_cells $removed]
-  }
-  puts "Window: [llength $removed] hold buffers removed"
-}
-
-# ----------------------------------------------------------------------------
-# Input hold
+# Ring input hold
 # ----------------------------------------------------------------------------
 
 # The ring inputs keep nearly 2 ns of setup slack in every mode, so their
 # shift hold alone takes a margin, from delay cells at each register's data
 # pin. A margin on every shift end padded the outputs too and cost func setup
-# (run t11). The other inputs get delay cells where they miss hold on
-# sign-off's extraction.
-proc delay_inputs {ports margin name} {
+# (run t11).
+proc delay_ring_inputs {margin} {
+  set ports [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
   set ends {}
   foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max $margin] {
@@ -328,12 +281,12 @@ proc delay_inputs {ports margin name} {
   foreach end $ends {
     for {set count 0} {$count < 4 && [get_property [get_pins $end] slack_min] < $margin} {incr count} {
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $end] \
-        -buffer_name ${name}_hold -net_name ${name}_hold_net
+        -buffer_name ring_hold -net_name ring_hold_net
       incr added
     }
-    puts [format "Input hold: %s %.1f ps" $end [get_property [get_pins $end] slack_min]]
+    puts [format "Ring: %s %.1f ps" $end [get_property [get_pins $end] slack_min]]
   }
-  puts "Input hold: $added delay cells on [llength $ends] ends"
+  puts "Ring: $added delay cells on [llength $ends] ends"
 }
 
 # ----------------------------------------------------------------------------
@@ -366,16 +319,8 @@ switch -glob $step {
   *:inputs {
     faster_inputs $setup_margin
   }
-  *:window {
-    set ::upsize_weak 1
-    open_input_windows $::env(ECO_WINDOW_MARGIN)
-    faster_inputs $::env(ECO_WINDOW_MARGIN)
-  }
   *:ring {
-    delay_inputs [get_ports {ring_in_valid ring_in_data* ring_out_ready}] $::env(ECO_HOLD_MARGIN) ring
-  }
-  *:input_hold {
-    delay_inputs [all_inputs -no_clocks] $::env(ECO_INPUT_HOLD_MARGIN) input
+    delay_ring_inputs $::env(ECO_HOLD_MARGIN)
   }
   default {
     repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -99,14 +99,8 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/top_cts.tcl
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                                 -max_skew 25 -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
-# Partition registers aimed this far ahead of the spine's, ps. The trim
-# aims on the flow's extraction, which puts the spine's registers 22 to
-# 27 ps earlier than sign-off's does (runs t15, t17). Without a lead the
-# partitions' registers, which set flat timing's reference, lay 27.5 ps
-# after the top's own reference at SS, and flat timing missed 44 ps on the
-# credit inputs (run t17); at 15 ps the credit inputs still missed setup at
-# sign-off by 17.6 ps (run t18).
-export PARTITION_CLOCK_LEAD   = 25
+# Partition registers aimed this far ahead of the spine's, ps
+export PARTITION_CLOCK_LEAD   = 15
 
 # Repair margins, ps
 export SETUP_SLACK_MARGIN     = 5
@@ -138,11 +132,3 @@ export ECO_TCL             = $(PROJECT_ROOT)/flow/scripts/top_eco.tcl
 # with a margin of 8 (run t10).
 export ECO_SETUP_MARGIN    = 15
 export ECO_HOLD_MARGIN     = 16
-
-# Hold margin of the input paths on sign-off's extraction, ps. The rounds
-# below left slice_credit_tag into the partitions 4.5 ps short at FF without
-# it (run t16).
-export ECO_INPUT_HOLD_MARGIN = 5
-
-# Setup and hold margin of the last round's input windows, ps
-export ECO_WINDOW_MARGIN     = 5

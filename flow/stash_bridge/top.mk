@@ -13,7 +13,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../tools/tools.mk)
 NUM_CORES      = 6
 SYNTH_THREADS  = 6
 
-.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff top-eco-window eco-signoff-round timing-routed top-views image-routed
+.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff eco-signoff-round timing-routed top-views image-routed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -78,21 +78,14 @@ top-eco:
 # flow's extraction put the port reference register 22 ps earlier at SS than
 # sign-off's, so 20 input paths that kept 15 ps here missed there (run t14).
 # A round reroutes the nets that it touched, which sign-off sees only in the
-# next round (run t15). The shift step keeps the asynchronous inputs within
-# their bound behind the longer register tree of a 25 ps lead (run t19).
+# next round (run t15).
 ECO_SIGNOFF_OUT    = $(PROJECT_ROOT)/build/signoff/stash_bridge.eco
-ECO_SIGNOFF_STEPS ?= func:input_hold@fast shift:input_hold@fast func:inputs@slow shift:inputs@slow fill
+ECO_SIGNOFF_STEPS ?= func:inputs@slow fill
 ECO_SIGNOFF_ROUNDS ?= 2
 top-eco-signoff:
 	for round in $$(seq $(ECO_SIGNOFF_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-round ECO_ROUND=$$round || exit 1; \
 	done
-
-# A last round on sign-off's extraction, with both corners loaded, opens the
-# windows of input paths that the rounds left short at SS (run t20)
-top-eco-window:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-round ECO_ROUND=window \
-	  ECO_SIGNOFF_STEPS="func:window shift:window fill"
 
 eco-signoff-round:
 	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
@@ -102,7 +95,7 @@ eco-signoff-round:
 	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
 	    ECO_STEP=$${step%@*} ECO_FROM=$$from ECO_TO=$$to \
 	    $$([ "$$corner" != "$$step" ] && echo CORNERS=$$corner) > /dev/null || exit 1; \
-	  grep -E '^(Before|After|Inputs: [0-9]|Input hold: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
+	  grep -E '^(Before|After|Inputs: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
 	  from=$$to; \
 	done
 	$(FLOW) do-6_report do-gds
