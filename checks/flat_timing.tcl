@@ -92,15 +92,13 @@ if {$mode eq "shift"} {
 } else {
   set period 666.7
   set groups {
-    control_in in  345 {rst bus_valid bus_slice* bus_last bus_addr* throttle*}
-    data_in    in  430 {bus_data*}
-    mask_in    in  400 {cfg_way_mask*}
-    bist_in    in  333 {bist_valid bist_write bist_value bist_last bist_addr*}
-    spine_out  out 333 {queue_credit* bist_done bist_fail}
-    outer_out  out 450 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
-    outer_in   in  390 {slice_credit_valid* slice_credit_tag*}
-    scan_in    in  460 {scan_in*}
-    scan_out   out 460 {scan_out*}
+    spine_in  in  333 {rst bus_valid bus_slice* bus_last bus_addr* bus_data* cfg_way_mask* throttle*
+                       bist_valid bist_write bist_addr* bist_value bist_last}
+    spine_out out 333 {queue_credit* bist_done bist_fail}
+    outer_out out 390 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
+    outer_in  in  390 {slice_credit_valid* slice_credit_tag*}
+    scan_in   in  460 {scan_in*}
+    scan_out  out 460 {scan_out*}
   }
 }
 
@@ -268,7 +266,7 @@ if {![llength $hold_ends]} {
 # within 20 ps of failing
 proc hold_by_level {} {
   set worst [dict create partition "" top ""]
-  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 20e-12]
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 20]
   foreach path_end $ends {
     set level [expr {[string match "u_partition_*/*" [get_full_name [$path_end pin]]] ? "partition" : "top"}]
     set slack [expr {[$path_end slack] * 1e12}]
