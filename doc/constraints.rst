@@ -151,61 +151,106 @@ bounded as given in Section 3.
 
 A partition port lies on a path of one clk period between a register at the
 top and a register in the partition. The budget is the part spent outside the
-partition, counted from the partition's own reference register, which its
-constraints take at the mean clock arrival of its registers. The late arrival
-of that register starts an input budget and its early arrival ends an output
-budget. The budget must cover what the top needs, and leave the partition
-what it needs inside, both within 666.7 ps less 20 ps of uncertainty.
+partition. It must cover what the top needs, and leave the partition what it
+needs inside, both within 666.7 ps less 20 ps of uncertainty. The terms used
+below are estimates at the slow corner, not measured on a layout.
 
-The budgets were first estimated from the plan (333 ps at the spine edge,
-390 ps at the outer edge). Flat timing of the routed top with the routed
-partition then showed the top taking more than that on most groups, while
-the partition's own input and output paths were short enough that the paths
-kept slack. The budgets are therefore taken from that measurement, of the top
-of run t16 with the partition of run p09 at SS (run c09), with 10 to 15 ps
-added, and the partition is laid out to them (run p13). The groups, the part
-that the top took outside and the budget are listed below, in picoseconds.
+==============================================  ========  ===================================================
+Term                                            Value     Basis
+==============================================  ========  ===================================================
+register clock to output                        110 ps    SDFHx1 into 3 to 6 fF, 97 to 118 ps, with 5% derate
+buffered wire on M4 to M7                       50 ps     per 100 um, layer RC of the platform with BUFx4
+top port buffer                                 25 ps     BUFx4 at the slow corner
+clock alignment between the levels              30 ps     window of port registers around the mean on ASAP7
+register setup                                  30 ps
+==============================================  ========  ===================================================
 
-==========  ===========================================================  =======  ======
-Group       Ports                                                        Outside  Budget
-==========  ===========================================================  =======  ======
-control in  rst, bus_valid, bus_slice, bus_last, bus_addr, throttle      334.4    345
-data in     bus_data                                                     414.2    430
-mask in     cfg_way_mask                                                 384.2    400
-BIST in     bist_valid, bist_write, bist_addr, bist_value, bist_last     312.4    333
-spine out   queue_credit, bist_done, bist_fail                           277.7    333
-outer out   slice_valid, slice_last, slice_alloc, slice_tag,             434.1    450
-            slice_way_mask, slice_addr, slice_data
-outer in    slice_credit_valid, slice_credit_tag                         424.1    390
-scan in     scan_in (func and mbist modes)                               327.4    460
-scan out    scan_out (func and mbist modes)                              287.8    460
-shift       every port but clk (shift mode)                              2276.8   3000
-==========  ===========================================================  =======  ======
+The spine-edge inputs come from the station and throttle registers in the
+spine, up to 200 um from the partition's pin, and reach the input registers of
+all four slice bands. The spine-edge outputs go to the station registers over
+the same distance. The outer-edge ports meet the top's slice ports in the strip
+beside the partition, where the specification's 330 ps applies after the port
+buffer. The scan pins are wired to the top's test pins on the north edge, up to
+760 um away.
 
-The data inputs cross the spine to the farthest pair (about 500 um) and reach
-the data input register, which feeds the write ports of all sixteen data
-macros, so their budget is the largest on the spine edge. The way mask comes
-from the ring station in the south band. At the outer edge the specification's
-330 ps comes first, and the rest is the top's port buffers and the wire from
-the partition's pin to the die edge. The outer-edge figures also hold the
-offset between the two levels' reference registers, because the top is
-balanced on its own registers' mean clock arrival and not on the partition's.
+The port groups are listed below.
 
-The credit inputs keep the planned 390 ps, although the top takes more.
-They come from the top's ports, whose 330 ps leave a narrow window between
-setup at SS and hold at FF. At 440 ps the partition shortened their paths
-inside, its hold requirement at the pin rose by about 30 ps at FF, and the
-delay cells that the top then needed in front of them made setup at SS miss
-by 17.6 ps (run t18). A minimum budget of -30 ps, which moved that hold delay
-into the partition, left the partition itself missing both checks (run
-p14). Flat timing therefore reports this group over its budget.
+==========  ================================================================================
+Group       Ports
+==========  ================================================================================
+spine in    rst, bus_valid, bus_slice, bus_last, bus_addr, bus_data, cfg_way_mask, throttle,
+            bist_valid, bist_write, bist_addr, bist_value, bist_last
+spine out   queue_credit, bist_done, bist_fail
+outer out   slice_valid, slice_last, slice_alloc, slice_tag, slice_way_mask, slice_addr,
+            slice_data
+outer in    slice_credit_valid, slice_credit_tag
+scan        scan_in, scan_out (func and mbist modes)
+shift       every port but clk (shift mode)
+==========  ================================================================================
 
-The inside part is checked by the partition's own sign-off against these
-budgets, and the outside part by flat timing of both routed levels
-(checks/flat_timing.tcl), which fails where the top takes more than a budget.
-A first trial with budgets measured from each capturing register's clock
-instead of the reference register (520 ps for bus_data, run p11) left the
-partition no window between setup and hold at its data input register.
+The derivation for each group is given below, with times in picoseconds.
+
+==========  ====================  ======  ======  =====================  ===========  ==========
+Group       Needed outside        Budget  Left    Needed inside          Spare out    Spare in
+==========  ====================  ======  ======  =====================  ===========  ==========
+spine in    110 + 100 + 30 = 240  333     313.7   90 + 30 = 120          93           194
+spine out   100 + 30 + 30 = 160   333     313.7   110 + 50 = 160         173          154
+outer out   330 + 25 + 30 = 385   390     256.7   110 + 50 = 160         5            97
+outer in    330 + 25 + 30 = 385   390     256.7   50 + 30 = 80           5            177
+scan        50 + 380 + 30 = 460   460     186.7   110 + 50 = 160         0            27
+shift       2000 + 1000 = 3000    3000    6980    as above               0            large
+==========  ====================  ======  ======  =====================  ===========  ==========
+
+Needed outside is the launching register and spine wire with alignment (spine
+in), the spine wire with setup and alignment (spine out), or the
+specification's 330 ps with the port buffer and alignment (outer edge). For the
+scan pins it is the top's 50 ps, 760 um of wire and alignment. Needed inside is
+the wire to or from the farthest register of the group (180 um across the four
+slice bands for the spine inputs, 100 um elsewhere) with setup or clock to
+output. Left is the period less the budget and the uncertainty.
+
+The spine-edge budgets are half the period, which leaves both sides a margin. The outer-edge budgets
+give the top only the margin of rounding up, because the specification's
+330 ps is fixed and the top's own part there is a buffer and a few micrometres
+of wire. The scan budgets hold only if each chain starts and ends within about
+100 um of its pins, which the chain stitching must respect. In shift mode the
+partition allows the top's 2.0 ns plus 1.0 ns for the wire across the die.
+
+The budgets count from the partition's reference register, which its
+constraints take at the mean clock arrival of its registers. Flat timing of
+the routed levels (checks/flat_timing.tcl) measures the part of each
+boundary path that the top takes outside the partition in that same
+reference, in every copy: from the register's late arrival for an input and
+up to its early arrival for an output. On the signed-off layouts (top of
+run t15, partition of run p09, both read with the sign-off command's own
+extraction, run c10) it gives these figures at SS, in picoseconds.
+
+==========  ======  =============  =============
+Group       Budget  Used outside   Used inside
+==========  ======  =============  =============
+spine in    333     434.4          318.0
+spine out   333     276.1          288.3
+outer out   390     450.6          254.3
+outer in    390     403.1          267.1
+scan in     460     340.7          227.9
+scan out    460     301.0          230.9
+==========  ======  =============  =============
+
+The top takes more than the estimated budgets on the spine inputs (the data
+bus, 434 ps, and the way mask, 408 ps, cross the spine to the farthest
+pair), the slice outputs and the credit inputs, while the partition's own
+paths are short enough that the flat paths keep slack, except the slice
+outputs (Open items in the README). Budgets taken from this measurement
+(345 ps for the control inputs, 430 for bus_data, 400 for cfg_way_mask,
+450 for the slice outputs) were laid out and signed off at the partition
+(run p15), but the top could not then be closed on its views: the credit
+inputs kept a window of a few picoseconds between setup at SS and hold at
+FF, and five of them missed setup by up to 4.3 ps at sign-off (runs t17 to
+t22). The cause lies less in the budgets than in the partition's timing
+views, which, written from the sign-off command's extraction, show the
+partition's clock tree later than the flow's extraction does, so the top
+must delay the credit inputs more for hold. The estimated budgets therefore
+stand, and flat timing reports them exceeded.
 
 All budgets have a minimum of 0, so hold at every port is checked as if the
 data changed right at the clock edge. The budgets are written as port limits in

@@ -40,3 +40,17 @@ c08,2026-12-21,3efff48,stash_bridge,own checks,0.0,0.0,-6.9,,,,,"routed top t15 
 p10,2026-12-21,201b5ef,stash_partition,sign-off,5.3,0.0,1.2,0,0,5447.8,61.6,"whole sign-off with --record on the p09 layout: SIGNOFF PASS, 27 passed (gatesim 24 of 24, mutants 28 of 30 and 19 of 20, coverage, drc, lvs, ir, power, slack); runs/signoff.csv written; 20 minutes at -j 8"
 t15full,2026-12-21,8fa1eae,stash_bridge,sign-off,0.0,0.0,7.9,0,0,5335.3,82.9,"whole sign-off with --record on the t15 layout and the p09 partition: SIGNOFF PASS, 29 passed (gatesim 24 of 24, mutants, coverage, drc on 345 windows, lvs, ir, power, slack, clocks, levels, goals); runs/signoff.csv written; 77 minutes at -j 8"
 ci01,2026-12-21,3d6efc5,both,ci,0.0,0.0,7.9,0,0,,,".ci/run from a fresh clone with no HOME: pass in 80 min 16 s (308 min of CPU) beside the top's whole sign-off; lock, design, bench at both levels; mutants and coverage pass at both levels; both levels rebuilt through routing and ECO rounds, final netlists identical to those signed off (sha256); early sign-off, floorplan and SLVT checks; timing and layout sign-off of both routed layouts (14 checks each, every one passing); equivalence of both final netlists"
+c09,2026-12-22,c25a897,both,flat timing,-8.6,-279.4,-3.2,,,,,"flat timing read again with both levels' sign-off extraction and the partition's own reference register, on t15 and on t16 with the p09 partition; outside parts at SS on t16: control 334.4, bus_data 414.2, cfg_way_mask 384.2, BIST 312.4, spine out 277.7, outer out 434.1, outer in 424.1 ps; the budgets of p13 on follow from these"
+t16,2026-12-22,uncommitted,stash_bridge,routed,0.0,0.0,-4.5,0,0,,,"PARTITION_CLOCK_LEAD=0 on t14's placement and p09 views: hold buffers 27289 to 6035; sign-off timing: setup met, hold -3.2 ps (func) and -4.5 ps (shift) at FF on slice_credit_tag; flat reference 26 ps after the top's at SS"
+p11,2026-12-22,uncommitted,stash_partition,sign-off timing,-4.0,-11.8,-30.8,0,,,,"budgets from the first, wrong reading of flat timing (bus_data 520 ps and others): no window at the bus_data input registers, 8 setup and 282 hold ends miss; discarded"
+p12,2026-12-22,uncommitted,stash_partition,sign-off timing,6.0,0.0,10.6,0,,,,"budgets of c09 on the netlist synthesized for p11, repair on sign-off's extraction, views from it: timing sign-off passes"
+p13,2026-12-22,6a02d91,stash_partition,sign-off timing,4.8,0.0,2.9,0,,,,"same from synthesis (synthesis reads the budgets): timing sign-off passes"
+t17,2026-12-22,uncommitted,stash_bridge,sign-off timing,-16.5,-232.2,,0,,,,"p13 views, lead 0, input hold step: 26 credit inputs miss setup at SS; flat: credit inputs -44.0 ps, hold -8.5/-11.0 ps; flat reference 27.5 ps after the top's; 16280 hold buffers"
+t18,2026-12-22,uncommitted,stash_bridge,sign-off timing,-17.6,-183.4,,0,,,,"lead 15 on p13 views: 20 credit inputs miss setup at SS; their hold requirement at FF is about 30 ps above p09's views; 29542 hold buffers"
+p14,2026-12-22,uncommitted,stash_partition,routed,-8.3,,-17.0,,,,,"credit inputs at -max 440 and -min -30 ps: repair misses both checks on sign-off's extraction; stopped"
+p15,2026-12-22,b93fb43,stash_partition,sign-off timing,1.1,0.0,1.8,0,,5501.0,62.0,"credit budget back at 390 ps: arcs unchanged from p13, so the views made the difference; timing sign-off passes"
+p15full,2026-12-22,e0dd4ce,stash_partition,sign-off,1.1,0.0,1.8,0,0,5501.0,62.0,"whole sign-off with --record on the p15 layout: SIGNOFF PASS, 27 passed (gatesim, mutants 28 of 30 and 19 of 20, coverage, drc, lvs, ir 0.22%, power 47.58 mW, slack); 37937 cells"
+t19,2026-12-22,e0dd4ce,stash_bridge,sign-off timing,-6.9,-33.0,,0,,,,"lead 25 on p15 views: credit inputs close; link_addr[40] -4.4 ps and mbist_start (shift bound) -6.9 ps; 32712 hold buffers"
+t20,2026-12-22,7608932,stash_bridge,sign-off,-4.4,-20.0,,0,,,,"shift input step added: whole run stopped after slack failed (link_addr[40] -4.4 ps, rst_n shift bound -3.4 ps); placement to ir passed, gatesim 24 of 24"
+t22,2026-12-22,7fc7713,stash_bridge,sign-off,-4.3,-15.6,,0,,,,"window round on p15 views, lead 25: link_addr[40] closed by sizing; whole run stopped at slack: 5 credit inputs -4.3 ps and rst_n shift bound -3.4 ps; own checks pass (equivalence, scan, four-state, MBIST) but flat setup -25.9 ps on outputs; layout changes p11 to t22 taken back"
+c10,2026-12-22,e4caedf,both,flat timing,-9.6,-4085.0,-5.3,,,,,"flat timing with the final check on the signed-off layouts (t15, p09) and the sign-off extraction of p10 and t15full: setup -9.6 ps at SS (slice outputs), hold -2.9 ps (func, FF) and -5.3 ps (shift, FF); spine in 434.4, outer out 450.6 and outer in 403.1 ps outside against 333, 390 and 390; 149 s"
