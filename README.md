@@ -38,15 +38,24 @@ MBIST netlist simulations pass on the routed netlists (run c08).
 
 Open (details in `signoff/pending` and `runs/`):
 
-- flat timing across both levels (run c08): hold at FF misses by 3.3 ps in
-  func and mbist on a link input and by 6.9 ps in shift on scan_en, because
-  the flat mean clock arrival, which counts the partitions' registers, lies
-  earlier than the top's own; and the partition's input budgets (333 and
-  390 ps) are exceeded outside it (501.5 and 494.0 ps at SS) while those
-  paths keep slack. The budgets must be derived again from the routed top
-  and the partition laid out to them;
-- about 27,300 hold buffers at the top, most on the slice outputs, where
-  the partitions are clocked ahead of the top's registers;
+- flat timing across both levels, with both levels read through the
+  sign-off command's own extraction (run c10): setup at SS misses by
+  9.6 ps on the slice outputs, hold at FF by 2.9 ps (func, mbist) and
+  5.3 ps (shift), and the partition's spine-edge, slice-output and credit
+  budgets (333, 390 and 390 ps) are exceeded outside it (434.4, 450.6 and
+  403.1 ps). Flat timing takes its reference register among the
+  partitions' registers, while the top is closed against its own. Three
+  attempts did not close it (runs c09 to t22): new budgets with the
+  partition's views written from the sign-off extraction (the partition
+  passed its whole sign-off, run p15full, but the top kept credit inputs
+  up to 4.3 ps short of setup), clock leads of 0, 15 and 25 ps (each moved
+  flat timing's reference away from the top's in one direction or the
+  other), and ECO rounds for input hold and input windows. Those layout
+  changes were taken back; the next step is to trim the partition clock
+  rows on the sign-off extraction at both corners;
+- about 27,300 hold buffers at the top, most on the slice outputs. Without
+  the partition clock lead there were about 6,000 (run t16), but flat
+  timing showed that most of them are needed against its reference;
 - CI (`.ci/run` from a fresh clone, run ci01) passed in 80 minutes on this
   machine beside a whole sign-off run, against the 30-minute aim (hard limit
   180). The mutants of both levels and the timing and layout sign-off of the
@@ -67,13 +76,15 @@ Each figure names the run that made it; the runs are recorded in `runs/`
 (runs.csv and one record a run). The partition's layout was built from the
 files of commit a7fe22d (run p09) and signed off at commit 201b5ef (run
 p10); the top's layout was built from the files of commit 1c1a9c9 (runs t14
-and t15). The bench figures come from commit 201b5ef.
+and t15). The bench figures come from commit 201b5ef. The layout files of
+the current commit are those of the signed-off layouts again (runs p11 to
+t22 were trials, see Open). Flat timing comes from commit e4caedf (run c10).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top 0.0 ps (past the lockup latch) | p10, t15 |
 | hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +7.9 ps (shift, FF) | p10, t15 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup met; hold -3.3 ps (func, FF), -6.9 ps (shift, FF) | c08 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup -9.6 ps (func, SS); hold -2.9 ps (func, FF), -5.3 ps (shift, FF) | c10 |
 | ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | p10, t15 |
 | SLVT share of cells | at most 35% | partition 10.1%, top 15.5% | p09, t15 (checks/vt_share.py) |
 | static drop, partition share | at most 0.5% | 0.30% VDD, 0.33% VSS | p09 |
