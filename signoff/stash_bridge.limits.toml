@@ -79,3 +79,9 @@ max    = 10
 [[goal]]
 figure = "bench_occupancy_loop_cycles"
 max    = 8
+
+# Outline at RTL freeze: eight partitions of 95.04 x 172.8 um, the spine,
+# the outer strips and channels of 8.64 um (about 223 x 743 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 165800

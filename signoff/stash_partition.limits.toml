@@ -33,3 +33,8 @@ name           = ["clk"]
 modes          = ["func", "mbist"]
 period_ns      = 0.6667
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: 95.04 x 172.8 um (1:1.82), 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 16430
