@@ -10,11 +10,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLOCK_STAGE)
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_SPEF_DIR)]} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(CLOCK_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
-  }
-} elseif {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
   }
@@ -24,10 +20,7 @@ if {[info exists ::env(CLOCK_SPEF_DIR)]} {
   estimate_parasitics -placement
 }
 
-# test_mode reaches every clock pin as data through the multiplexer. The
-# arrivals are nominal, midway between the derated early and late ones, as
-# the partition's insertion was measured.
+# test_mode reaches every clock pin as data through the multiplexer
 set_case_analysis 0 [get_ports test_mode]
-unset_timing_derate
 clock_report $::env(REPORTS_DIR)/clock_$stage.rpt
 report_clock_skew -include_internal_latency -digits 1

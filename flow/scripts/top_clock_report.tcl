@@ -40,26 +40,9 @@ proc table_value {table slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-# Mean insertion of the partition's registers at one corner, as the view
-# step measured it on the sign-off extraction with an ideal clock edge
-proc partition_insertion {corner} {
-  set suffix [dict get {slow SS fast FF} $corner]
-  set file [file join [file dirname [partition_lib $corner]] stash_partition_insertion_$suffix.txt]
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^mean ([-0-9.]+)$} $text -> mean]} {
-    error "top_clock_report: no mean in $file"
-  }
-  return $mean
-}
-
-# Mean insertion at a pin slew: the view's tables give the change with the
-# slew from the ideal edge at which the mean was measured
-proc partition_delay {tables slew {corner ""}} {
-  set middle [expr {([table_value [dict get $tables min] $slew] + [table_value [dict get $tables max] $slew]) / 2.0}]
-  set ideal [expr {([table_value [dict get $tables min] 0.0] + [table_value [dict get $tables max] 0.0]) / 2.0}]
-  return [expr {[partition_insertion $corner] + $middle - $ideal}]
+# Middle of the partition's earliest and latest register, at a pin slew
+proc partition_delay {tables slew} {
+  return [expr {([table_value [dict get $tables min] $slew] + [table_value [dict get $tables max] $slew]) / 2.0}]
 }
 
 proc partition_lib {corner} {
@@ -149,7 +132,7 @@ proc partition_arrival {iterm {side min}} {
   set pin [get_pins [pin_name $iterm]]
   set corner [dict get {min fast max slow} $side]
   return [expr {[get_property $pin arrival_${side}_rise] +
-                [partition_delay $::partition_tables($corner) [get_property $pin slew_${side}_rise] $corner]}]
+                [partition_delay $::partition_tables($corner) [get_property $pin slew_${side}_rise]]}]
 }
 
 # Offset of a row from its aim: mean of both corners, fast, slow
@@ -243,7 +226,7 @@ proc clock_report {{file ""}} {
     foreach pin [partition_clock_pins] {
       set pin_arrival [get_property $pin $arrival]
       set pin_slew [get_property $pin $slew]
-      set inside [partition_delay $tables $pin_slew $corner]
+      set inside [partition_delay $tables $pin_slew]
       lappend lines [format "%-22s %-4s pin %6.1f  slew %5.1f  inside %6.1f  registers %6.1f  against mean %+6.1f ps" \
         [get_full_name $pin] $corner $pin_arrival $pin_slew $inside [expr {$pin_arrival + $inside}] \
         [expr {$pin_arrival + $inside - $register_mean}]]

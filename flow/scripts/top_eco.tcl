@@ -28,9 +28,7 @@ proc read_parasitics {file} {
 proc extract {file} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $file
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $file
-  }
+  read_parasitics $file
 }
 
 # Masters and places, to find what an edit touched

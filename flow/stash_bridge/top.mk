@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # make -f flow/stash_bridge/top.mk views synth floorplan-top place timing bumps image-top
-#   cts grt route finish top-trim top-eco clock-report timing-routed top-views image-routed
+#   cts grt route finish top-eco clock-report timing-routed top-views image-routed
 
 LEVEL := stash_bridge
 include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../tools/tools.mk)
@@ -13,7 +13,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../tools/tools.mk)
 NUM_CORES      = 6
 SYNTH_THREADS  = 6
 
-.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-trim top-eco top-eco-signoff eco-signoff-round timing-routed top-views image-routed
+.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff eco-signoff-round timing-routed top-views image-routed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -58,12 +58,11 @@ floorplan-top: $(RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_DIR)/floorplan.mk
 # cells on the ring inputs for shift hold, and fill. Step N saves
 # results/5_4_eco_N_MODE.odb and its parasitics, and the next one starts
 # from them.
-ECO_STEPS ?= shift:hold func:both mbist:both func:both \
+ECO_STEPS ?= trim shift:hold func:both mbist:both func:both \
              func:setup@slow func:hold@fast func:setup@slow shift:hold@fast \
              func:inputs@slow shift:ring@fast fill
-ECO_START ?= 5_3_trim
 top-eco:
-	from=$(ECO_START); index=0; for step in $(ECO_STEPS); do \
+	from=6_final; index=0; for step in $(ECO_STEPS); do \
 	  index=$$((index + 1)); to=5_4_eco_$${index}_$${step%%:*}; corner=$${step#*@}; \
 	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to \
 	    ECO_STEP=$${step%@*} ECO_FROM=$$from ECO_TO=$$to \
@@ -74,16 +73,6 @@ top-eco:
 	done
 	$(FLOW) do-6_report do-gds
 	$(HAND_OFF)
-
-# Clock trim on sign-off's own extraction of the routed top, so that the
-# partitions' registers and the top's share one mean arrival at SS and FF
-TRIM_SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff/stash_bridge.trim
-top-trim:
-	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
-	  --out $(TRIM_SIGNOFF_OUT) > /dev/null
-	$(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=5_3_trim ECO_SPEF_DIR=$(TRIM_SIGNOFF_OUT)/parasitics \
-	  ECO_STEP=trim ECO_FROM=6_final ECO_TO=5_3_trim > /dev/null
-	grep -E '^Clock trim' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/5_3_trim.log
 
 # Last rounds on sign-off's own extraction of the handed-off layout. The
 # flow's extraction put the port reference register 22 ps earlier at SS than
@@ -117,12 +106,10 @@ eco-signoff-round:
 # ----------------------------------------------------------------------------
 
 # make -f flow/stash_bridge/top.mk clock-report CLOCK_STAGE=6_final
-# CLOCK_SPEF_DIR=DIR reads sign-off's extraction of each corner from DIR
 CLOCK_STAGE ?= 6_final
 clock-report:
 	$(FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/top_clock_check.tcl \
-	  RUN_LOG_NAME_STEM=7_clock_$(CLOCK_STAGE) CLOCK_STAGE=$(CLOCK_STAGE) \
-	  $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) > /dev/null
+	  RUN_LOG_NAME_STEM=7_clock_$(CLOCK_STAGE) CLOCK_STAGE=$(CLOCK_STAGE) > /dev/null
 	cat $(LEVEL_BUILD)/reports/asap7/$(LEVEL)/base/clock_$(CLOCK_STAGE).rpt
 
 # ----------------------------------------------------------------------------
