@@ -22,39 +22,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The view is written without driving cells, because the model would count
 # the clock port's driver into every arc, and with one corner loaded, because
-# the model otherwise takes the slow clock-to-output at every corner. The
-# parasitics are the sign-off extraction of this corner, so that the view
-# and sign-off see the same clock tree.
+# the model otherwise takes the slow clock-to-output at every corner.
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(VIEW_SPEF_DIR)/$suffix.spef
-
-# ----------------------------------------------------------------------------
-# Register insertion
-# ----------------------------------------------------------------------------
-
-# Mean, earliest and latest clock arrival over the registers, macros left
-# out, as sign-off takes its reference. The top balances its own registers
-# on the mean.
-set latencies {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
-  if {[[[ord::get_db] findMaster [get_property [get_property $pin instance] ref_name]] isBlock]} {
-    continue
-  }
-  lappend latencies [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-}
-set mean [mean_clock_arrival clk]
-set insertion [open $::env(VIEW_OUT)/${design}_insertion_$suffix.txt w]
-puts $insertion "# Clock insertion of the partition's registers at $suffix, in ps, from the clk pin"
-puts $insertion [format "registers %d" [llength $latencies]]
-puts $insertion [format "mean %.2f" $mean]
-puts $insertion [format "min %.2f" [tcl::mathfunc::min {*}$latencies]]
-puts $insertion [format "max %.2f" [tcl::mathfunc::max {*}$latencies]]
-close $insertion
-puts [format "Registers at %s: %d, insertion mean %.1f ps, %.1f to %.1f ps" $suffix [llength $latencies] $mean \
-  [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # ----------------------------------------------------------------------------
 # Views
