@@ -172,17 +172,12 @@ eco:
 	$(FLOW) do-6_report do-gds
 	$(HAND_OFF)
 
-# Abstract and timing views, each corner in a session of its own, on the
-# sign-off command's extraction of the final layout
-VIEW_CORNERS       ?= slow typ fast
-SIGNOFF_EXTRACTION  = $(PROJECT_ROOT)/build/signoff/$(LEVEL).extraction
+# Abstract and timing views, each corner in a session of its own
+VIEW_CORNERS ?= slow typ fast
 abstract:
-	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --only parasitics \
-	  --out $(SIGNOFF_EXTRACTION) > /dev/null
 	for corner in $(VIEW_CORNERS); do \
 	  $(FLOW) run RUN_SCRIPT=$(ABSTRACT_TCL) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEW_OUT=$(OUT) VIEW_SPEF_DIR=$(SIGNOFF_EXTRACTION)/parasitics || exit 1; \
-	  grep -E '^Registers at' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/7_views_$$corner.log; \
+	    CORNERS=$$corner VIEW_OUT=$(OUT) || exit 1; \
 	done
 
 # Setup and hold of each mode at both corners on the routed database
