@@ -55,3 +55,5 @@ t20,2026-12-22,7608932,stash_bridge,sign-off,-4.4,-20.0,,0,,,,"shift input step 
 t22,2026-12-22,7fc7713,stash_bridge,sign-off,-4.3,-15.6,,0,,,,"window round on p15 views, lead 25: link_addr[40] closed by sizing; whole run stopped at slack: 5 credit inputs -4.3 ps and rst_n shift bound -3.4 ps; own checks pass (equivalence, scan, four-state, MBIST) but flat setup -25.9 ps on outputs; layout changes p11 to t22 taken back"
 c10,2026-12-22,e4caedf,both,flat timing,-9.6,-4085.0,-5.3,,,,,"flat timing with the final check on the signed-off layouts (t15, p09) and the sign-off extraction of p10 and t15full: setup -9.6 ps at SS (slice outputs), hold -2.9 ps (func, FF) and -5.3 ps (shift, FF); spine in 434.4, outer out 450.6 and outer in 403.1 ps outside against 333, 390 and 390; 149 s"
 v16,2026-12-22,fb66c5d,both,sign-off timing,0.0,0.0,1.2,0,,,,"the signed-off layouts p09 and t15 timed again by sign-off 1.6d (--only timing): partition 54 of 54 slack items and every timing check pass; top slack, clocks (21 of 21), exceptions, constrained and sdc pass"
+p16,2026-12-22,6567872,stash_partition,sign-off timing,5.8,0.0,,0,,9768,62,"partition rebuilt on a new machine from the signed-off files; views written from sign-off's extraction of each corner; register insertion mean 186.2 ps SS and 118.3 ps FF; --only timing: 8 of 8 timing checks pass"
+t23,2026-12-22,d5db5ec,stash_bridge,eco on sign-off extraction,-6.9,-3453.5,41.4,0,,,,"rows trimmed on sign-off's extraction to the partitions' measured insertion, no lead: rows -4.0 to +1.9 ps at FF, up to +20.7 ps at SS; setup -6.9 ps on the views; 27306 hold cells of 56980; taken back"
