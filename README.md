@@ -51,11 +51,23 @@ Open (details in `signoff/pending` and `runs/`):
   up to 4.3 ps short of setup), clock leads of 0, 15 and 25 ps (each moved
   flat timing's reference away from the top's in one direction or the
   other), and ECO rounds for input hold and input windows. Those layout
-  changes were taken back; the next step is to trim the partition clock
-  rows on the sign-off extraction at both corners;
+  changes were taken back. A fourth attempt wrote the partition's views
+  from the sign-off extraction with its measured register insertion (mean
+  186.2 ps at SS, 118.3 ps at FF, run p16) and trimmed the top's clock
+  rows to it on the sign-off extraction with no lead (run t23): the rows
+  came within 4 ps of the top's registers at FF but up to 20.7 ps late at
+  SS, and the top missed setup on its views by 6.9 ps, so it was taken
+  back too. Not yet done: a finer trim step than one 17.3 ps delay cell,
+  an implementation margin sized from the views' model error, flat
+  timing's report of that error, and a repair against flat timing itself;
 - about 27,300 hold buffers at the top, most on the slice outputs. Without
   the partition clock lead there were about 6,000 (run t16), but flat
-  timing showed that most of them are needed against its reference;
+  timing showed that most of them are needed against its reference; with
+  the rows trimmed to the measured insertion and no lead there were still
+  27,306 (run t23), and they are not yet accounted for by port group;
+- the hand-off's per-corner SPEF from the sign-off extraction, a script
+  that loads the views back and fails on a missing cell, pin or corner,
+  and fuller integration notes are not yet written;
 - CI (`.ci/run` from a fresh clone, run ci01) passed in 80 minutes on this
   machine beside a whole sign-off run, against the 30-minute aim (hard limit
   180). The mutants of both levels and the timing and layout sign-off of the
