@@ -287,7 +287,9 @@ foreach level {partition top} {
 # Verdict
 # ----------------------------------------------------------------------------
 
-if {$setup_wns < 0 || $hold_wns < 0} {
+# Slack counted in steps of 0.01 ps: a latch that borrows closes its path at
+# exactly zero, which the timer may return as a few attoseconds below it
+if {round($setup_wns * 1e14) < 0 || round($hold_wns * 1e14) < 0} {
   incr failures
 }
 set verdict [expr {$failures == 0 ? "PASS" : "FAIL"}]
