@@ -59,7 +59,7 @@ top-place: partition-route
 	$(TOP_MAKE) synth floorplan-top place
 
 top-route: top-place
-	$(TOP_MAKE) cts grt route finish top-eco top-eco-signoff
+	$(TOP_MAKE) cts grt route finish top-eco top-eco-signoff top-flat
 
 place: partition-place top-place
 

@@ -256,3 +256,50 @@ All budgets have a minimum of 0, so hold at every port is checked as if the
 data changed right at the clock edge. The budgets are written as port limits in
 the partition's sign-off configuration and checked against the constraint files
 by every sign-off run.
+
+6 Margin against flat timing
+============================
+
+The top is closed on the partition's timing views, while the design as a
+whole is judged by flat timing of both levels. The two readings differ by a
+model error, measured as the slack on the views less the flat slack at the
+same port. Both were read on the signed-off layouts (top of run t15,
+partition of run p09) with the sign-off command's extraction of both levels
+(run t24, first reading). The error at the worst flat port of each group is
+given below, in picoseconds.
+
+================  ======  ===========  ==========  =====  ==============
+Group             Check   Flat slack   Views       Error  Range
+================  ======  ===========  ==========  =====  ==============
+slice outputs     setup   -9.6         -2.3        +7.3   -42.6 to +15.1
+credit inputs     setup   19.4         10.3        -9.1   -16.4 to -8.9
+link inputs       setup   20.5         10.0        -10.5  -10.5 to +51.1
+slice outputs     hold    20.4         8.9         -11.5  -44.3 to -9.6
+credit inputs     hold    -2.1         12.8        +14.9  +12.8 to +16.3
+link inputs       hold    -1.5         11.8        +13.3  +13.3 to +20.6
+scan in           hold    -2.9         10.6        +13.5  +13.2 to +16.8
+scan_en (shift)   hold    -5.3         7.7         +13.0  +13.0
+================  ======  ===========  ==========  =====  ==============
+
+Setup is read at SS and hold at FF, in the func mode unless named. On the
+inputs into the top's own registers the error is a near constant shift of
+10.5 ps at SS and 13.3 ps at FF, the distance between the two port reference
+registers. Flat timing takes the register nearest the mean arrival of all
+registers, of which the partitions hold 96%, and these arrive before the
+top's own registers. The slice outputs add the spread of the partition's own
+clock tree, which the view reduces to one arc.
+
+A uniform margin in the flow's constraints would have to cover the widest
+range, over 40 ps on the slice outputs, and cost setup on every path. The
+top's last layout stage therefore reads the flat slack of each port itself
+(top_port_slack.tcl, every mode at SS and FF) and repairs each port to a
+flat margin of 3 ps (ECO_FLAT_MARGIN). Hold buffers come off the slice
+outputs where flat hold keeps the margin without them, and the inputs that
+miss flat hold get one delay cell behind their input buffer where setup on
+the views keeps 10 ps. The 3 ps covers the difference between the stage's
+own estimate of a removed or added cell and the extraction that follows,
+and the 10 ps of view setup covers the wire that the new nets carry only
+after extraction (5.4 ps on one path of run t24). Outputs that meet setup
+also lose the hold buffers that flat hold does not need, down to 10 ps of
+flat hold (ECO_FLAT_RECOVER_MARGIN). The sign-off constraints are not
+changed by any of this.

@@ -40,9 +40,16 @@ proc cell_places {} {
   return $places
 }
 
-# Nets of new, resized or moved cells routed again
-proc reroute {before} {
+# Nets of new, resized or moved cells routed again, and the named nets of
+# removed cells
+proc reroute {before {nets {}}} {
   set touched [dict create]
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
@@ -290,6 +297,214 @@ proc delay_ring_inputs {margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair against flat timing
+# ----------------------------------------------------------------------------
+
+# The top is closed on the partition's timing views, which put the
+# partitions' registers where the top's own registers are. Flat timing of both
+# levels (run c10) found the partitions' registers earlier, so that the slice
+# outputs missed setup at SS while keeping spare hold, and some inputs into
+# the partitions missed hold at FF. This step reads the worst flat slack of
+# each port from ECO_FLAT_DIR (top_port_slack.tcl, every mode at SS and FF)
+# and mends the ports that miss ECO_FLAT_MARGIN: hold buffers come off the
+# output paths as far as flat hold allows, and inputs get delay cells as far
+# as setup on the views allows. Hold buffers on outputs that meet setup come
+# off as well where flat hold keeps ECO_FLAT_RECOVER_MARGIN without them.
+proc flat_slacks {} {
+  set files [glob -nocomplain $::env(ECO_FLAT_DIR)/flat_*_*.txt]
+  if {[llength $files] != 6} {
+    error "ECO_FLAT_DIR holds [llength $files] flat slack tables, not 6"
+  }
+  set setup [dict create]
+  set hold  [dict create]
+  set timed [dict create]
+  foreach file $files {
+    regexp {flat_([a-z]+)_(SS|FF)\.txt$} $file -> mode corner
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+      if {[string match "#*" $line]} {
+        continue
+      }
+      lassign $line port setup_ps hold_ps
+      if {![string is double -strict $setup_ps] || abs($setup_ps) > 1e6} {
+        set setup_ps none
+      }
+      if {![string is double -strict $hold_ps] || abs($hold_ps) > 1e6} {
+        set hold_ps none
+      }
+      if {$setup_ps ne "none" && $corner eq "SS" && $mode ne "shift" &&
+          (![dict exists $setup $port] || $setup_ps < [dict get $setup $port])} {
+        dict set setup $port $setup_ps
+      }
+      if {$hold_ps ne "none" && (![dict exists $hold $port] || $hold_ps < [dict get $hold $port])} {
+        dict set hold $port $hold_ps
+      }
+      if {$hold_ps ne "none" && $mode ne "shift"} {
+        dict set timed $port 1
+      }
+    }
+    close $stream
+  }
+  return [list $setup $hold $timed]
+}
+
+# Late and early delay of a cell from A to Y over the loaded corners, ps:
+# the least late delay (what removing it gains) and the most early delay
+# (what removing it costs)
+proc cell_delays {name} {
+  set late  {}
+  set early {}
+  foreach edge {rise fall} {
+    lappend late  [expr {[get_property [get_pins $name/Y] arrival_max_$edge] -
+                         [get_property [get_pins $name/A] arrival_max_$edge]}]
+    lappend early [expr {[get_property [get_pins $name/Y] arrival_min_$edge] -
+                         [get_property [get_pins $name/A] arrival_min_$edge]}]
+  }
+  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$early]]
+}
+
+# Hold buffers on the single-load chain that drives an output port
+proc output_hold_chain {block port} {
+  set chain {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    set expected [expr {[llength [$net getBTerms]] ? 0 : 1}]
+    if {$driver eq "" || $loads != $expected} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc flat_outputs {block setup hold margin recover} {
+  set removed {}
+  set nets {}
+  set ports 0
+  foreach port [lsort [dict keys $setup]] {
+    set setup_slack [dict get $setup $port]
+    set term [$block findBTerm $port]
+    if {$term eq "NULL" || [$term getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set hold_slack [expr {[dict exists $hold $port] ? [dict get $hold $port] : 0.0}]
+    set changed 0
+    foreach name [output_hold_chain $block $port] {
+      lassign [cell_delays $name] gain cost
+      set keep [expr {$setup_slack < $margin ? $margin : $recover}]
+      if {$hold_slack - $cost < $keep} {
+        continue
+      }
+      set changed 1
+      set setup_slack [expr {$setup_slack + $gain}]
+      set hold_slack  [expr {$hold_slack - $cost}]
+      lappend removed $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    if {$changed} {
+      incr ports
+      puts [format "Flat: %s setup %.1f, hold %.1f ps after" $port $setup_slack $hold_slack]
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "Flat: [llength $removed] hold buffers off $ports output paths"
+  return $nets
+}
+
+# Delay cells behind the input buffer of each input that misses flat hold,
+# the least that reaches the margin while setup on the views keeps 10 ps.
+# The new nets carry no extracted wire here, and sign-off read 5.4 ps less
+# setup than this session on one such path (run t24).
+proc flat_inputs {block hold margin} {
+  set cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set added 0
+  foreach port [lsort [dict keys $hold]] {
+    set need [expr {$margin - [dict get $hold $port]}]
+    set term [$block findBTerm $port]
+    if {$need <= 0 || $term eq "NULL" || [$term getIoType] ne "INPUT"} {
+      continue
+    }
+    set loads [[$term getNet] getITerms]
+    if {[llength $loads] != 1} {
+      puts "Flat: $port has no single input buffer, left"
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set load_iterms {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend load_iterms $iterm
+      }
+    }
+    if {[llength $load_iterms] == 1 && [string match flat_hold* [[[lindex $load_iterms 0] getInst] getName]]} {
+      continue
+    }
+    # No hold path in this step's mode: a later step's
+    set before_hold [get_property [get_ports $port] slack_min]
+    if {$before_hold eq "" || abs($before_hold) > 1e6} {
+      continue
+    }
+    set load_pins [lmap iterm $load_iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins $load_pins -location [list [microns $x] [microns $y]] \
+      -buffer_name flat_hold -net_name flat_hold_net
+    set inst ""
+    foreach iterm [[[lindex $load_iterms 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    set kept ""
+    foreach cell $cells {
+      replace_cell $inst $cell
+      set gain  [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
+      set setup [get_property [get_ports $port] slack_max]
+      if {$setup ne "" && $setup < 10.0} {
+        break
+      }
+      set kept $cell
+      if {$gain >= $need} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      remove_buffers [get_full_name $inst]
+      puts [format "Flat: %s needs %.1f ps of hold, left by setup" $port $need]
+      continue
+    }
+    replace_cell $inst $kept
+    incr added
+    puts [format "Flat: %s needs %.1f ps, %s gives %.1f ps, setup %s ps" $port $need $kept \
+      [expr {[get_property [get_ports $port] slack_min] - $before_hold}] [get_property [get_ports $port] slack_max]]
+  }
+  puts "Flat: $added delay cells on inputs"
+}
+
+# ----------------------------------------------------------------------------
 # Step
 # ----------------------------------------------------------------------------
 
@@ -322,6 +537,20 @@ switch -glob $step {
   *:ring {
     delay_ring_inputs $::env(ECO_HOLD_MARGIN)
   }
+  *:flat {
+    # Outputs and inputs in the functional step, where setup is timed. The
+    # shift step takes only the inputs that have no functional path (scan_en),
+    # since shift setup would pass delay that the functional step refused.
+    lassign [flat_slacks] flat_setup flat_hold flat_timed
+    if {$name eq "func"} {
+      set removed_nets [flat_outputs $block $flat_setup $flat_hold $::env(ECO_FLAT_MARGIN) \
+        $::env(ECO_FLAT_RECOVER_MARGIN)]
+      flat_inputs $block $flat_hold $::env(ECO_FLAT_MARGIN)
+    } else {
+      flat_inputs $block [dict filter $flat_hold script {port slack} {expr {![dict exists $flat_timed $port]}}] \
+        $::env(ECO_FLAT_MARGIN)
+    }
+  }
   default {
     repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -max_buffer_percent 40 -verbose
@@ -330,7 +559,7 @@ switch -glob $step {
 
 if {$step ne "fill"} {
   detailed_placement
-  reroute $places
+  reroute $places [expr {[info exists removed_nets] ? $removed_nets : {}}]
 }
 
 # ----------------------------------------------------------------------------

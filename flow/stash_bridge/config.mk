@@ -132,3 +132,9 @@ export ECO_TCL             = $(PROJECT_ROOT)/flow/scripts/top_eco.tcl
 # with a margin of 8 (run t10).
 export ECO_SETUP_MARGIN    = 15
 export ECO_HOLD_MARGIN     = 16
+
+# Flat slack that the repair against flat timing leaves at each port, and
+# the flat hold that an output keeps where hold buffers come off only to
+# save cells, ps
+export ECO_FLAT_MARGIN          = 3
+export ECO_FLAT_RECOVER_MARGIN  = 10

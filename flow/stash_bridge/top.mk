@@ -102,6 +102,72 @@ eco-signoff-round:
 	$(HAND_OFF)
 
 # ----------------------------------------------------------------------------
+# Repair against flat timing
+# ----------------------------------------------------------------------------
+
+# The ports timed flat, with both levels' netlists and the sign-off command's
+# extraction of both, in every mode at SS and FF; then one round of ECO steps
+# on those figures (top_eco.tcl, step flat), and the same measurement after it
+FLAT_DIR       = $(LEVEL_BUILD)/flat
+FLAT_SIGNOFF   = $(PROJECT_ROOT)/build/signoff
+FLAT_STEPS    ?= func:flat shift:flat fill
+FLAT_PORT_TCL  = $(PROJECT_ROOT)/flow/scripts/top_port_slack.tcl
+FLAT_NLDM      = $(PLATFORM_DIR)/lib/NLDM
+flat_libs      = $(foreach vt,RVT LVT SLVT, \
+                   $(FLAT_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(FLAT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                   $(FLAT_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                   $(FLAT_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                   $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+                 $(PROJECT_ROOT)/build/kit/fakeregfile_64x64.lib $(PROJECT_ROOT)/build/kit/fakeregfile_32x46.lib
+
+.PHONY: top-flat flat-partition flat-eco flat-ports
+top-flat:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-partition
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=before
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=after
+
+flat-partition:
+	cd $(PROJECT_ROOT) && signoff run signoff/stash_partition.toml -j $(NUM_CORES) --only parasitics \
+	  --out $(FLAT_SIGNOFF)/stash_partition.flat > /dev/null
+
+# From the last sign-off round before its fill, so that the step can run again
+flat-eco:
+	from=5_5_eco_$(ECO_SIGNOFF_ROUNDS)_1_func; index=0; for step in $(FLAT_STEPS); do \
+	  index=$$((index + 1)); to=5_6_flat_$${index}_$${step%%:*}; \
+	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(FLAT_SIGNOFF)/stash_bridge.flat/parasitics \
+	    ECO_FLAT_DIR=$(FLAT_DIR)/before ECO_STEP=$$step ECO_FROM=$$from ECO_TO=$$to > /dev/null || exit 1; \
+	  grep -E '^(Before|After|Flat: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
+	  from=$$to; \
+	done
+	$(FLOW) do-6_report do-gds
+	$(HAND_OFF)
+
+# One session a mode and corner, all at once on one thread each
+flat-ports:
+	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
+	  --out $(FLAT_SIGNOFF)/stash_bridge.flat > /dev/null
+	mkdir -p $(FLAT_DIR)/$(FLAT_ROUND)
+	jobs=""; for mode in func shift mbist; do \
+	  for corner in SS FF; do \
+	    libs="$(call flat_libs,SS)"; [ $$corner = FF ] && libs="$(call flat_libs,FF)"; \
+	    PORT_READING=flat PORT_MODE=$$mode PORT_CORNER=$$corner PORT_LIBS="$$libs" \
+	    PORT_TOP_NETLIST=$(OUT)/final.v PORT_TOP_SPEF=$(FLAT_SIGNOFF)/stash_bridge.flat/parasitics/$$corner.spef \
+	    PORT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v \
+	    PORT_PARTITION_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/$$corner.spef \
+	    PORT_SDC_DIR=$(PROJECT_ROOT)/constraints PORT_OUT=$(FLAT_DIR)/$(FLAT_ROUND)/flat_$${mode}_$$corner.txt \
+	      $(OPENROAD_EXE) -threads 1 -exit $(FLAT_PORT_TCL) > $(FLAT_DIR)/$(FLAT_ROUND)/flat_$${mode}_$$corner.log 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	grep -h '^Port slack' $(FLAT_DIR)/$(FLAT_ROUND)/*.log; test $$failed -eq 0
+	awk 'FNR > 1 && $$2 != "none" && $$2 < 0 {setup++} FNR > 1 && $$3 != "none" && $$3 < 0 {hold++} \
+	  END {printf "Flat ports $(FLAT_ROUND): %d setup and %d hold misses over six sessions\n", setup, hold}' \
+	  $(FLAT_DIR)/$(FLAT_ROUND)/flat_*.txt
+
+# ----------------------------------------------------------------------------
 # Clock insertion and skew of a saved stage
 # ----------------------------------------------------------------------------
 
