@@ -115,7 +115,11 @@ HANDOFF_CHECK         = $(HANDOFF_PYTHON) checks/handoff_check.py --partition $(
                           --allow-empty 'fakeregfile_.*' --jobs $(JOBS)
 HANDOFF_BAD_PIN      ?= scan_en
 
-handoff: route
+# Built from a routed top, which a clean checkout first makes
+$(BUILD)/$(TOP)/out/final.def:
+	$(MAKE) --no-print-directory route
+
+handoff: | $(BUILD)/$(TOP)/out/final.def
 	$(TOP_MAKE) top-views VIEW_OUT=$(HANDOFF_VIEWS)
 	for level in $(PARTITION) $(TOP); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only parasitics --out $(HANDOFF_EXTRACTION).$$level || exit 1; \
@@ -162,11 +166,13 @@ ci: reference bench mutants route early floorplan-check vt-share routed equivale
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks. With make -j2 the partition's sign-off runs beside the
 # top's layout, and the two whole sign-off runs follow one another.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-partition: partition-route
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(JOBS) --out $(BUILD)/signoff/$(PARTITION).full
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(PARTITION).full
 
 signoff-top: top-route signoff-partition
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(JOBS) --out $(BUILD)/signoff/$(TOP).full
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP).full
 
 signoff: signoff-partition signoff-top
 	$(MAKE) --no-print-directory -f tools/checks.mk checks
