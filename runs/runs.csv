@@ -57,3 +57,6 @@ c10,2026-12-22,e4caedf,both,flat timing,-9.6,-4085.0,-5.3,,,,,"flat timing with 
 v16,2026-12-22,fb66c5d,both,sign-off timing,0.0,0.0,1.2,0,,,,"the signed-off layouts p09 and t15 timed again by sign-off 1.6d (--only timing): partition 54 of 54 slack items and every timing check pass; top slack, clocks (21 of 21), exceptions, constrained and sdc pass"
 p16,2026-12-22,6567872,stash_partition,sign-off timing,5.8,0.0,,0,,9768,62,"partition rebuilt on a new machine from the signed-off files; views written from sign-off's extraction of each corner; register insertion mean 186.2 ps SS and 118.3 ps FF; --only timing: 8 of 8 timing checks pass"
 t23,2026-12-22,d5db5ec,stash_bridge,eco on sign-off extraction,-6.9,-3453.5,41.4,0,,,,"rows trimmed on sign-off's extraction to the partitions' measured insertion, no lead: rows -4.0 to +1.9 ps at FF, up to +20.7 ps at SS; setup -6.9 ps on the views; 27306 hold cells of 56980; taken back"
+p17,2026-12-22,474bd57,stash_partition,sign-off timing,5.3,0.0,1.2,0,,,,"partition rebuilt on a new machine from the signed-off files by make route (the layout of p09 again); --only timing: every timing check passes"
+t24,2026-12-22,c50d635,stash_bridge,flat repair,0.0,0.0,14.4,0,,,,"top rebuilt as t15, then the new last stage in five rounds: 20,776 hold buffers off the slice outputs (24,733 to 4,060; 27,289 to 6,513 at the top) and 41 delay cells on inputs, from flat slack per port; top sign-off timing (--only timing) passes 54 of 54 slack items, setup 0.0 ps (lockup latch), hold +14.4 ps; the first four rounds failed (infinite slack, buffers taken twice, link_addr[13] -0.45 and -0.89 ps in sign-off)"
+c11,2026-12-22,f982686,both,flat timing,0.0,0.0,1.1,,,,,"flat timing of t24 with the partition of p17, sign-off's extraction of both: every slack met in func, shift and mbist at SS and FF (setup 0.0 ps at the lockup latch, hold +2.7 func FF, +1.1 shift FF); FLAT FAIL 2 of 6 sessions on budgets alone: spine in 434.4, outer out 406.9, outer in 402.6 ps outside against 333, 390, 390; 73 s"
