@@ -221,36 +221,43 @@ constraints take at the mean clock arrival of its registers. Flat timing of
 the routed levels (checks/flat_timing.tcl) measures the part of each
 boundary path that the top takes outside the partition in that same
 reference, in every copy: from the register's late arrival for an input and
-up to its early arrival for an output. On the signed-off layouts (top of
-run t15, partition of run p09, both read with the sign-off command's own
-extraction, run c10) it gives these figures at SS, in picoseconds.
+up to its early arrival for an output. The part inside is the period less
+the uncertainty, the budget and the worst slack at the partition's own
+ports in its timing sign-off. Both are given below for every port group of
+the partition, at SS in the func mode, in picoseconds. The outside part
+comes from run c11 (top of run t24, partition of run p17, both read with the
+sign-off command's extraction), the inside part from run p17.
 
-==========  ======  =============  =============
-Group       Budget  Used outside   Used inside
-==========  ======  =============  =============
-spine in    333     434.4          318.0
-spine out   333     276.1          288.3
-outer out   390     450.6          254.3
-outer in    390     403.1          267.1
-scan in     460     340.7          227.9
-scan out    460     301.0          230.9
-==========  ======  =============  =============
+==================  ======  ============  ===========  =============  ==========
+Group               Budget  Outside, c11  Flat slack   Inside, p17    Verdict
+==================  ======  ============  ===========  =============  ==========
+spine-edge inputs   333     434.4         5.1          278.9          over
+spine-edge outputs  333     276.1         99.5         213.7          within
+outer-edge outputs  390     406.9         10.9         199.7          over
+credit inputs       390     402.6         15.9         220.3          over
+scan inputs         460     340.9         116.9        181.4          within
+scan outputs        460     299.7         134.4        155.2          within
+test inputs         3000    not timed     not timed    (shift only)   not judged
+==================  ======  ============  ===========  =============  ==========
 
-The top takes more than the estimated budgets on the spine inputs (the data
-bus, 434 ps, and the way mask, 408 ps, cross the spine to the farthest
-pair), the slice outputs and the credit inputs, while the partition's own
-paths are short enough that the flat paths keep slack, except the slice
-outputs (Open items in the README). Budgets taken from this measurement
-(345 ps for the control inputs, 430 for bus_data, 400 for cfg_way_mask,
-450 for the slice outputs) were laid out and signed off at the partition
-(run p15), but the top could not then be closed on its views: the credit
-inputs kept a window of a few picoseconds between setup at SS and hold at
-FF, and five of them missed setup by up to 4.3 ps at sign-off (runs t17 to
-t22). The cause lies less in the budgets than in the partition's timing
-views, which, written from the sign-off command's extraction, show the
-partition's clock tree later than the flow's extraction does, so the top
-must delay the credit inputs more for hold. The estimated budgets therefore
-stand, and flat timing reports them exceeded.
+The partition has no occupancy ports, since the top turns the slice
+occupancy into the throttle inputs, which are spine-edge inputs. The test
+inputs (scan_en, test_mode, mbist_mode) are held by case analysis in the
+func and mbist modes, and flat timing's shift groups leave them out, so
+their budget is not judged. In shift mode every other port keeps its
+3,000 ps (2,291.1 ps outside at most, run c11).
+
+Every flat path keeps its slack, but the top takes more than the estimated
+budgets on the spine inputs (the data bus and the way mask cross the spine
+to the farthest pair), the slice outputs and the credit inputs, and flat
+timing fails on that alone (Open items in the README). Budgets taken from
+an earlier flat measurement (345 ps for the control inputs, 430 for
+bus_data, 400 for cfg_way_mask, 450 for the slice outputs) were laid out
+and signed off at the partition (run p15), but the top could not then be
+closed on its views, whose clock was placed by the flow's extraction: the
+credit inputs kept a window of a few picoseconds between setup at SS and
+hold at FF, and five of them missed setup by up to 4.3 ps at sign-off
+(runs t17 to t22). The estimated budgets therefore stand.
 
 All budgets have a minimum of 0, so hold at every port is checked as if the
 data changed right at the clock edge. The budgets are written as port limits in
