@@ -121,12 +121,13 @@ flat_libs      = $(foreach vt,RVT LVT SLVT, \
                    $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
                  $(PROJECT_ROOT)/build/kit/fakeregfile_64x64.lib $(PROJECT_ROOT)/build/kit/fakeregfile_32x46.lib
 
-.PHONY: top-flat flat-partition flat-eco flat-ports
+.PHONY: top-flat flat-partition flat-eco flat-ports port-session model-error-test
 top-flat:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-partition
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=before
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=after
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-error-test
 
 flat-partition:
 	cd $(PROJECT_ROOT) && signoff run signoff/stash_partition.toml -j $(NUM_CORES) --only parasitics \
@@ -144,28 +145,59 @@ flat-eco:
 	$(FLOW) do-6_report do-gds
 	$(HAND_OFF)
 
-# One session a mode and corner, all at once on one thread each
+# One session a reading, mode and corner, all at once on one thread each,
+# then the model error of the views against flat timing
+# 1 reading, 2 mode, 3 corner, 4 folder, 5 partition view
+define port_session
+PORT_READING=$(1) PORT_MODE=$(2) PORT_CORNER=$(3) \
+PORT_LIBS="$(call flat_libs,$(3)) $(if $(filter views,$(1)),$(5))" \
+PORT_TOP_NETLIST=$(OUT)/final.v PORT_TOP_SPEF=$(FLAT_SIGNOFF)/stash_bridge.flat/parasitics/$(3).spef \
+PORT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v \
+PORT_PARTITION_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/$(3).spef \
+PORT_SDC_DIR=$(PROJECT_ROOT)/constraints PORT_OUT=$(4)/$(1)_$(2)_$(3).txt \
+  $(OPENROAD_EXE) -threads 1 -exit $(FLAT_PORT_TCL) > $(4)/$(1)_$(2)_$(3).log 2>&1
+endef
+
+FLAT_SESSIONS = $(foreach reading,flat views,$(foreach mode,func shift mbist,$(foreach corner,SS FF,$(reading):$(mode):$(corner))))
+
 flat-ports:
 	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
 	  --out $(FLAT_SIGNOFF)/stash_bridge.flat > /dev/null
 	mkdir -p $(FLAT_DIR)/$(FLAT_ROUND)
-	jobs=""; for mode in func shift mbist; do \
-	  for corner in SS FF; do \
-	    libs="$(call flat_libs,SS)"; [ $$corner = FF ] && libs="$(call flat_libs,FF)"; \
-	    PORT_READING=flat PORT_MODE=$$mode PORT_CORNER=$$corner PORT_LIBS="$$libs" \
-	    PORT_TOP_NETLIST=$(OUT)/final.v PORT_TOP_SPEF=$(FLAT_SIGNOFF)/stash_bridge.flat/parasitics/$$corner.spef \
-	    PORT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v \
-	    PORT_PARTITION_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/$$corner.spef \
-	    PORT_SDC_DIR=$(PROJECT_ROOT)/constraints PORT_OUT=$(FLAT_DIR)/$(FLAT_ROUND)/flat_$${mode}_$$corner.txt \
-	      $(OPENROAD_EXE) -threads 1 -exit $(FLAT_PORT_TCL) > $(FLAT_DIR)/$(FLAT_ROUND)/flat_$${mode}_$$corner.log 2>&1 & \
-	    jobs="$$jobs $$!"; \
-	  done; \
+	jobs=""; for session in $(FLAT_SESSIONS); do \
+	  set -- $$(echo $$session | tr : ' '); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-session \
+	    PORT_SESSION="$$1 $$2 $$3 $(FLAT_DIR)/$(FLAT_ROUND)" & \
+	  jobs="$$jobs $$!"; \
 	done; \
 	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
 	grep -h '^Port slack' $(FLAT_DIR)/$(FLAT_ROUND)/*.log; test $$failed -eq 0
 	awk 'FNR > 1 && $$2 != "none" && $$2 < 0 {setup++} FNR > 1 && $$3 != "none" && $$3 < 0 {hold++} \
 	  END {printf "Flat ports $(FLAT_ROUND): %d setup and %d hold misses over six sessions\n", setup, hold}' \
 	  $(FLAT_DIR)/$(FLAT_ROUND)/flat_*.txt
+	python3 $(PROJECT_ROOT)/flow/scripts/model_error.py $(FLAT_DIR)/$(FLAT_ROUND) | tee $(FLAT_DIR)/$(FLAT_ROUND)/model_error.txt
+
+PORT_SESSION ?=
+port-session:
+	$(call port_session,$(word 1,$(PORT_SESSION)),$(word 2,$(PORT_SESSION)),$(word 3,$(PORT_SESSION)),$(word 4,$(PORT_SESSION)),$(PARTITION_OUT)/stash_partition_$(word 3,$(PORT_SESSION)).lib)
+
+# The model error must show a partition view made later by a known delay:
+# the slice outputs' setup error at SS then falls by that delay, with the
+# constraints' late derate of 5% on it
+SHIFT_PS ?= 10
+model-error-test:
+	mkdir -p $(FLAT_DIR)/shifted
+	python3 $(PROJECT_ROOT)/flow/scripts/shift_view.py $(PARTITION_OUT)/stash_partition_SS.lib \
+	  $(FLAT_DIR)/shifted/stash_partition_SS.lib $(SHIFT_PS)
+	cp $(FLAT_DIR)/after/flat_func_SS.txt $(FLAT_DIR)/shifted/
+	$(call port_session,views,func,SS,$(FLAT_DIR)/shifted,$(FLAT_DIR)/shifted/stash_partition_SS.lib)
+	python3 $(PROJECT_ROOT)/flow/scripts/model_error.py $(FLAT_DIR)/shifted --readings func:SS \
+	  | tee $(FLAT_DIR)/shifted/model_error.txt
+	@normal=$$(awk '$$2 == "setup" && $$3 == "slice" {print $$8}' $(FLAT_DIR)/after/model_error.txt); \
+	shifted=$$(awk '$$2 == "setup" && $$3 == "slice" {print $$8}' $(FLAT_DIR)/shifted/model_error.txt); \
+	echo "Model error of the slice outputs: $$normal ps, with the view $(SHIFT_PS) ps later $$shifted ps"; \
+	test -n "$$normal" && test -n "$$shifted" && \
+	  awk -v a="$$normal" -v b="$$shifted" -v d=$(SHIFT_PS) 'BEGIN {exit !((a - b - 1.05 * d) ^ 2 < 0.25)}'
 
 # ----------------------------------------------------------------------------
 # Clock insertion and skew of a saved stage
