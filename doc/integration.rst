@@ -239,12 +239,12 @@ The shares and the measured drops are listed below.
 =======================  =====  ====================  ===
 Share                    Limit  Measured              Run
 =======================  =====  ====================  ===
-bumps to partition pins  2.0%   1.37% VDD, 1.34% VSS  t14
-inside a partition       0.5%   0.30% VDD, 0.33% VSS  p09
+bumps to partition pins  2.0%   1.37%, worse rail     r01
+inside a partition       0.5%   0.33%, worse rail     r01
 =======================  =====  ====================  ===
 
-Sign-off reported 398.68 mW for the bridge (run t15full) and 46.72 mW for one
-partition (run p10). Each register file counts with an estimate of 1.2 mW
+Sign-off reported 398.39 mW for the bridge and 46.72 mW for one partition
+(release run r01). Each register file counts with an estimate of 1.2 mW
 (64x64) or 0.5 mW (32x46), because its view has no corner but typical.
 
 8 M6 tracks reserved for the top
@@ -289,17 +289,17 @@ The top's last layout stage repairs each port against flat timing of both
 levels, so the views and the flat reading differ at the ports by a measured
 model error (Constraints and port budgets, section 6). On the views the
 top keeps 0.0 ps of setup slack at SS (past the scan lockup latch) and
-14.4 ps of hold slack (run t24). Flat timing of that top with eight copies
-of the partition, both read with the sign-off extraction of each corner,
-gave the slacks below (run c11, mbist as func).
+14.9 ps of hold slack (release run r01). Flat timing of that top with eight
+copies of the partition, both read with the sign-off extraction of each
+corner, gave the slacks below (run r01, mbist as func).
 
 =====  ======  ===================================  ======================
 Mode   Corner  Setup                                Hold
 =====  ======  ===================================  ======================
 func   SS      0.0 ps, scan lockup latch            +33.3 ps
-func   FF      +68.6 ps                             +2.7 ps
-shift  SS      +47.1 ps                             +30.9 ps
-shift  FF      +292.1 ps                            +1.1 ps
+func   FF      +68.6 ps                             +3.1 ps
+shift  SS      +47.1 ps                             +31.4 ps
+shift  FF      +292.1 ps                            +1.5 ps
 =====  ======  ===================================  ======================
 
 Every flat path meets timing, but at SS the top takes more than the
