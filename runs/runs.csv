@@ -60,3 +60,6 @@ t23,2026-12-22,d5db5ec,stash_bridge,eco on sign-off extraction,-6.9,-3453.5,41.4
 p17,2026-12-22,474bd57,stash_partition,sign-off timing,5.3,0.0,1.2,0,,,,"partition rebuilt on a new machine from the signed-off files by make route (the layout of p09 again); --only timing: every timing check passes"
 t24,2026-12-22,c50d635,stash_bridge,flat repair,0.0,0.0,14.4,0,,,,"top rebuilt as t15, then the new last stage in five rounds: 20,776 hold buffers off the slice outputs (24,733 to 4,060; 27,289 to 6,513 at the top) and 41 delay cells on inputs, from flat slack per port; top sign-off timing (--only timing) passes 54 of 54 slack items, setup 0.0 ps (lockup latch), hold +14.4 ps; the first four rounds failed (infinite slack, buffers taken twice, link_addr[13] -0.45 and -0.89 ps in sign-off)"
 c11,2026-12-22,f982686,both,flat timing,0.0,0.0,1.1,,,,,"flat timing of t24 with the partition of p17, sign-off's extraction of both: every slack met in func, shift and mbist at SS and FF (setup 0.0 ps at the lockup latch, hold +2.7 func FF, +1.1 shift FF); FLAT FAIL 2 of 6 sessions on budgets alone: spine in 434.4, outer out 406.9, outer in 402.6 ps outside against 333, 390, 390; 73 s"
+r01,2026-12-22,4a00842,both,release,0.0,0.0,1.2,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout with build/ empty, 80 min: SIGNOFF PASS at both levels (partition 27 checks, top 28; lock checked in the project's checkout); scan shift (136 chains), four-state and MBIST netlist simulations pass; flat timing meets every slack (setup 0.0 ps, hold +3.1 func FF, +1.5 shift FF) and fails on the partition budgets alone; make handoff passes and fails on a LEF without scan_en; 337,581 cells (8 x 37,561 and 37,093), 6,549 hold buffers at the top"
+r01rel,2026-12-22,4a00842,both,release bars,0.0,0.0,1.2,0,0,,,"signoff run --release on the layouts of r01, each level a whole run at -j 4: partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, levels and record included)"
+ci02,2026-12-22,429e53b,both,ci,0.0,0.0,14.9,0,0,,,".ci/run from a fresh clone with an empty HOME: pass in 1,895 s beside the top's release-bar run; routed layouts judged for parasitics, slack and routing only"

@@ -110,3 +110,8 @@ period that the top takes outside the partition exceeds the spine-edge
 input, slice output and credit input budgets (434.4, 406.9 and 402.6 ps at
 SS against 333, 390 and 390 ps), while every flat path keeps its slack. The
 whole sign-off of this layout is left to the release run.
+
+The picture doc/images/stash_bridge_routed.png was drawn from this layout
+(``make -f flow/stash_bridge/top.mk image-routed``). The release run r01
+rebuilt it with 36 more hold buffers on the slice outputs, which do not
+show at that scale.

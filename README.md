@@ -11,69 +11,72 @@ stashes non-allocating, and a register ring on its own clock holds the
 configuration. The block is built in ASAP7 at 1.5 GHz with memory BIST and
 full scan, as a top level with its spine and eight copies of one hardened
 partition that holds 20 register-file macros (160 in all). The routed
-design has about 358,000 cells (8 x 37,561 in the partitions and 57,791 at
-the top).
+design has 337,581 cells (8 x 37,561 in the partitions and 37,093 at the
+top).
 
 ![Top level, routed](doc/images/stash_bridge_routed.png)
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS at both levels**: the partition
-in its whole run p10 and the top, with eight copies of that partition, in
-its whole run t15full. Both runs recorded their figures in
-`runs/signoff.csv`. Both levels are built from RTL to routed, repaired GDS
-by `make route`.
+Release 1.0 is built by `make -j2 signoff` from a clean checkout (run r01,
+commit 4a00842), and the sign-off command gives **SIGNOFF PASS at both
+levels** in it: the partition with 27 checks and the top, with eight copies
+of that partition, with 28. The release bars (`--release`) pass at both
+levels on the same layouts. Both runs recorded their figures in
+`runs/signoff.csv`. The scan shift, four-state and MBIST simulations of the
+routed netlists pass.
 
 The design as a whole is **not yet signed off**, because one of the
-project's own scripts, flat timing across both levels, still fails (see
-Open). The other own scripts pass on the routed netlists.
+project's own scripts, flat timing across both levels, still fails on the
+partition's port budgets (see Open). Every flat path meets timing.
 
 Closed: specification, interface, design review, protocol models, reference
 model, RTL (frozen, see below), testbench with its goals, constraints of both
 levels in all three modes, both floorplans, grids, scan, clock trees, routing
 with no overflow and no router violation, GDS and hand-off views of both
-levels, and every check of the sign-off command at both levels (runs p10
-and t15full). The project's own equivalence proofs and scan, four-state and
-MBIST netlist simulations pass on the routed netlists (run c08).
+levels (`make handoff`, read back by checks/handoff_check.py), every check of
+the sign-off command at both levels, and flat timing's slack in func, shift
+and mbist at SS and FF. The top's last layout stage repairs each port
+against flat timing of both levels (runs t24 and c11, Constraints, section
+6), which also took 20,740 of 27,289 hold buffers off the top.
 
 Open (details in `signoff/pending` and `runs/`):
 
-- flat timing across both levels, with both levels read through the
-  sign-off command's own extraction (run c10): setup at SS misses by
-  9.6 ps on the slice outputs, hold at FF by 2.9 ps (func, mbist) and
-  5.3 ps (shift), and the partition's spine-edge, slice-output and credit
-  budgets (333, 390 and 390 ps) are exceeded outside it (434.4, 450.6 and
-  403.1 ps). Flat timing takes its reference register among the
-  partitions' registers, while the top is closed against its own. Three
-  attempts did not close it (runs c09 to t22): new budgets with the
-  partition's views written from the sign-off extraction (the partition
-  passed its whole sign-off, run p15full, but the top kept credit inputs
-  up to 4.3 ps short of setup), clock leads of 0, 15 and 25 ps (each moved
-  flat timing's reference away from the top's in one direction or the
-  other), and ECO rounds for input hold and input windows. Those layout
-  changes were taken back. A fourth attempt wrote the partition's views
-  from the sign-off extraction with its measured register insertion (mean
-  186.2 ps at SS, 118.3 ps at FF, run p16) and trimmed the top's clock
-  rows to it on the sign-off extraction with no lead (run t23): the rows
-  came within 4 ps of the top's registers at FF but up to 20.7 ps late at
-  SS, and the top missed setup on its views by 6.9 ps, so it was taken
-  back too. Not yet done: a finer trim step than one 17.3 ps delay cell,
-  an implementation margin sized from the views' model error, flat
-  timing's report of that error, and a repair against flat timing itself;
-- about 27,300 hold buffers at the top, most on the slice outputs. Without
-  the partition clock lead there were about 6,000 (run t16), but flat
-  timing showed that most of them are needed against its reference; with
-  the rows trimmed to the measured insertion and no lead there were still
-  27,306 (run t23), and they are not yet accounted for by port group;
-- the hand-off's per-corner SPEF from the sign-off extraction, a script
-  that loads the views back and fails on a missing cell, pin or corner,
-  and fuller integration notes are not yet written;
-- CI (`.ci/run` from a fresh clone, run ci01) passed in 80 minutes on this
-  machine beside a whole sign-off run, against the 30-minute aim (hard limit
-  180). The mutants of both levels and the timing and layout sign-off of the
-  routed layouts take most of it; the layout of both levels through the ECO
-  rounds takes about 30 minutes, and gave the signed-off netlists bit for
-  bit.
+- flat timing across both levels fails on the partition's budgets alone:
+  the top takes 434.4 ps of the period outside the partition on the
+  spine-edge inputs, 406.9 ps on the slice outputs and 402.6 ps on the
+  credit inputs at SS, against budgets of 333, 390 and 390 ps (run c11),
+  while every flat path keeps its slack. The paths cross the spine and the
+  outer strip over longer wires than the estimated budgets allow. Budgets
+  taken from flat timing were signed off at the partition (run p15) but the
+  top could not then be closed on its views (runs t17 to t22). Re-budgeting
+  the partition now that the top is repaired against flat timing is not yet
+  tried;
+- one clock reference for both levels: the partitions' registers still
+  arrive before the top's, so that flat timing's reference lies 10.5 ps
+  (SS) and 13.3 ps (FF) earlier than the top's own (run t24), and the
+  partition clock lead of 15 ps stays. The partition's views are written
+  from the flow's extraction, not the sign-off command's. The top's last
+  stage covers the difference port by port instead (Constraints, section
+  6), and the views' model error is listed by flat-ports
+  (build/stash_bridge/flat/after/model_error.txt);
+- flat hold keeps +1.5 ps in shift and +3.1 ps in func at FF (run r01),
+  less than the stage's aim of 3 ps on link_addr[19], where a delay cell
+  would have cost the setup that the views keep;
+- CI (`.ci/run`) passed in 31.6 minutes from a fresh clone with an empty
+  HOME (run r01), against an aim of 30, beside another sign-off run; the
+  routed layouts are now judged there only for parasitics, slack and
+  routing, and make signoff judges the rest;
+- six mutants survive the benches, within the mutants check's bar but
+  without a test that catches them: at the partition rtl/sp_head.sv line
+  93, rtl/sp_bist_engine.sv line 146 and rtl/sp_output.sv line 88, at the
+  top rtl/sb_reset.sv line 52, rtl/stash_partition.sv line 82 and
+  rtl/sp_tracker.sv line 45 (run r01);
+- the sign-off command's DRC ran on 345 of the top's 1,725 windows, as it
+  samples them, and its LVS traces metal and vias to the cells' pins and
+  the partitions' abstracts, since ASAP7 has no LVS deck; the register
+  files have typical timing views only, so their paths, power and drop are
+  estimates.
 
 RTL freeze: the RTL was frozen at commit c65c21a. One change followed,
 with a failing test as its reason: commit 0ec8868 holds the row throttle's
@@ -83,38 +86,38 @@ a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest measurement.
-Each figure names the run that made it; the runs are recorded in `runs/`
-(runs.csv and one record a run). The partition's layout was built from the
-files of commit a7fe22d (run p09) and signed off at commit 201b5ef (run
-p10); the top's layout was built from the files of commit 1c1a9c9 (runs t14
-and t15). The bench figures come from commit 201b5ef. The layout files of
-the current commit are those of the signed-off layouts again (runs p11 to
-t22 were trials, see Open). Flat timing comes from commit e4caedf (run c10).
+The table compares the specification's targets with the release run r01,
+made by `make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record` from a clean checkout
+of commit 4a00842. The commits after it change records, documents and the
+flow's measurements, not the layouts: CI at commit 429e53b built the same
+final netlists, byte for byte (run ci02). Each other figure names its run; the
+runs are recorded in `runs/` (runs.csv and one record a run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top 0.0 ps (past the lockup latch) | p10, t15 |
-| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +7.9 ps (shift, FF) | p10, t15 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup -9.6 ps (func, SS); hold -2.9 ps (func, FF), -5.3 ps (shift, FF) | c10 |
-| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | p10, t15 |
-| SLVT share of cells | at most 35% | partition 10.1%, top 15.5% | p09, t15 (checks/vt_share.py) |
-| static drop, partition share | at most 0.5% | 0.30% VDD, 0.33% VSS | p09 |
-| static drop, top share | at most 2.0% | 1.37% VDD, 1.34% VSS | t14 |
-| ingress to slice port | at most 10 cycles | 9 | bench, latency run |
-| occupancy loop | at most 8 cycles | 4 | bench, latency run |
-| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | bench, workload run |
-| one hot slice | at least 47.5 GB/s | 48.0 GB/s | bench, hot_slice run |
-| partition utilization | 62% | 61.6% | p09 |
-| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | p09 |
+| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top 0.0 ps (past the lockup latch) | r01 |
+| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +14.9 ps | r01 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup 0.0 ps (lockup latch), hold +3.1 ps (func, FF), +1.5 ps (shift, FF) | r01 (flat timing) |
+| partition budgets outside, flat | within each group's budget | spine-edge inputs 434.4, slice outputs 406.9, credit inputs 402.6 ps against 333, 390, 390 ps (not met) | r01 (flat timing) |
+| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r01 |
+| SLVT share of cells | at most 35% | partition 10.1%, top 21.3% | r01 (checks/vt_share.py) |
+| static drop, partition share | at most 0.5% | 0.33% | r01 |
+| static drop, top share | at most 2.0% | 1.37% | r01 |
+| ingress to slice port | at most 10 cycles | 9 | r01 (bench, latency run) |
+| occupancy loop | at most 8 cycles | 4 | r01 (bench, latency run) |
+| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r01 (bench, workload run) |
+| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r01 (bench, hot_slice run) |
+| partition utilization | 62% | 61.6% | r01 |
+| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r01 |
 | channels between rows | at most 10 um | 8.64 um | t15 |
-| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491, 8 x 337 (one lockup latch) | c08 |
-| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | c08 |
-| clock skew at the registers | sign-off limits | partition 30.1 ps, top 28.5 ps (port skew 14.7 ps) | p09, t15 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 27 of 30 and 20 of 20 | p10, bench of commit 201b5ef |
+| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491, 8 x 337 (one lockup latch), all 136 shifted intact | r01 (scan shift) |
+| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r01 (MBIST) |
+| clock skew at the registers | sign-off limits | partition 30.1 ps, top 28.4 ps (port skew 14.7 ps) | r01 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20, top 27 of 30 and 20 of 20 | r01 |
 | line and branch coverage | at least 90% | 99.56% lines, 99.47% branches (top bench) | bench of commit 201b5ef |
-| cells | about 300,000 and 160 macros | about 358,000 placed, 160 macros | p09, t15 |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels (flat timing, an own script, still fails) | p10, t15full |
+| cells | about 300,000 and 160 macros | 337,581 placed (8 x 37,561 and 37,093 at the top), 160 macros | r01 |
+| hold buffers at the top | few | 6,549, of which 4,096 on the slice outputs | r01 (hold_cells.py) |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels, and with the release bars (`--release`) | r01 |
 
 ## Repository
 
@@ -142,9 +145,10 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: reference model and check tests, lock, design, bench, mutants and coverage at both levels, both levels from RTL through routing and ECO, early sign-off, floorplan and SLVT checks, timing and layout sign-off of the routed layouts, equivalence proofs |
+| `make test` | what CI runs: reference model and check tests, lock, design, bench, mutants and coverage at both levels, both levels from RTL through routing, ECO and the repair against flat timing, early sign-off, floorplan and SLVT checks, slack and routing sign-off of the routed layouts, equivalence proofs |
 | `make route` | both levels from RTL to the routed, repaired GDS |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and the project's own checks |
+| `make -j2 signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks: scan shift, four-state and MBIST netlist simulations and flat timing |
+| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, mode SDC, manifest), read back into the timer and the layout viewer, and the same check seen to fail on a partition LEF without one pin |
 | `make model` | the protocol models (Debian package rumur; outside CI) |
 
 `build/` holds every generated file and is never committed.
