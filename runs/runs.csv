@@ -63,3 +63,4 @@ c11,2026-12-22,f982686,both,flat timing,0.0,0.0,1.1,,,,,"flat timing of t24 with
 r01,2026-12-22,4a00842,both,release,0.0,0.0,1.2,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout with build/ empty, 80 min: SIGNOFF PASS at both levels (partition 27 checks, top 28; lock checked in the project's checkout); scan shift (136 chains), four-state and MBIST netlist simulations pass; flat timing meets every slack (setup 0.0 ps, hold +3.1 func FF, +1.5 shift FF) and fails on the partition budgets alone; make handoff passes and fails on a LEF without scan_en; 337,581 cells (8 x 37,561 and 37,093), 6,549 hold buffers at the top"
 r01rel,2026-12-22,4a00842,both,release bars,0.0,0.0,1.2,0,0,,,"signoff run --release on the layouts of r01, each level a whole run at -j 4: partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, levels and record included)"
 ci02,2026-12-22,429e53b,both,ci,0.0,0.0,14.9,0,0,,,".ci/run from a fresh clone with an empty HOME: pass in 1,895 s beside the top's release-bar run; routed layouts judged for parasitics, slack and routing only"
+c12,2026-12-23,4a00842,both,flat breakdown,,,,,,,,"delay terms of the worst boundary path of each port group, flat on sign-off extraction of r01 layouts: spine inputs spend 188 to 288 ps (SS) in repeater chains of one station register over four partitions; slice outputs and credit inputs 75.9 and 52.5 ps in hold cells; rows arrive -32.8 to +2.1 ps (SS) and -41.0 to +12.3 ps (FF) from the top registers"
