@@ -5,7 +5,9 @@ Design review
 The architecture was reviewed against the statement of work and the plan
 before design work began. The reviewers worked concrete cases through it and
 recomputed its budgets. Findings 1 to 11 came from that review and findings 12
-to 16 from a second review of the settled design. The table gives each
+to 16 from a second review of the settled design. Findings 17 to 21 came from
+a review of the change to one station a row and one clock arrival for both
+levels, made after release 1.0 from the flat delay terms of run c12. The table gives each
 failing case, its severity, the fix and the bench run or check that covers it.
 
 ===  ====================================  ========  ============================  ======================
@@ -60,9 +62,30 @@ No   Failing case                          Severity  Fix                        
      ring_clk paths on scan_clk can race.            scan_en free                  shift mode
 16   A ring reset during an update can     medium    holding flops kept through    ring_reset
      load a mixed way mask.                          ring reset
+17   A trunk that reaches the rows at     medium    trunk to the spine's centre,  clock arrival tables
+     different distances, evened out                 arms of equal length to the   (runs t25, r02)
+     with delay cells, leaves rows 9 to              four rows, and a balance on
+     16 ps apart at FF once matched at               flat arrivals at SS and FF
+     SS, because wire and cells scale                with two kinds of delay cell
+     differently between corners.
+18   rst_main reaches all four throttles  medium    none: the estimate takes the  top sign-off setup
+     from the south band, up to 716 um,              bus nets' rate, and the path  (runs r01, t25, r02)
+     which at the bus nets' 0.91 ps/um               met setup at the top's
+     misses setup by about 130 ps.                   sign-off; the configuration
+                                                     copy stands at the spine's
+                                                     centre
+19   If the row 1 station also drove the  low       relay station with registers  flat timing spine
+     hop to rows 2 and 3, its partitions'            of its own above the row 1    input budgets
+     inputs would share a 363 um net                 station                       (runs c13, r02)
+     with four loads, the case of run
+     c12.
+20   The spine input spare is overstated  low       budgets derived again from    Constraints, section
+     at 0.91 ps/um: about 29 ps outside,             the measured terms            5
+     not 93.
+21   The link has 304 pins, not 305.      low       text corrected                CI floorplan check
 ===  ====================================  ========  ============================  ======================
 
-Two minor points were also raised. The 305 link pins do not fit on the spine
-edge and are spread along the south edge, which the CI floorplan check holds.
+Two minor points were also raised. The 304 link pins and clk do not fit on the
+spine edge and are spread along the south edge, which the CI floorplan check holds.
 SLVT is at risk against its limit of 35%, and its share is reported at each
 stage.

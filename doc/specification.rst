@@ -8,8 +8,8 @@ Specification
 The stash bridge writes stash traffic from the die-to-die flit layer into the
 32 LLC slices of one compute die. A stash is a 64-byte line that arrives as two
 256-bit beats, each with the 46-bit line address. The spine registers each beat,
-folds its address to a slice number and passes it through two bus stations to
-eight identical partitions of four slices each. A partition queues the line,
+folds its address to a slice number and passes it through a bus station beside
+each row to eight identical partitions of four slices each. A partition queues the line,
 holds it while an earlier line to the same address is outstanding at the slice,
 and writes it to the slice on a 256-bit credit port with the configured way
 mask. Lines to a slice whose occupancy is above the threshold go out
@@ -33,8 +33,9 @@ ingress           top        u_ingress                     link register, two-en
                                                            counter
 dispatch          top        u_dispatch                    slice number, 32 queue-credit counters of 64
                                                            beats
-stations          top        u_station_0, u_station_1      a register each way, S0 for rows 0 and 1, S1
-                                                           for rows 2 and 3
+stations          top        u_station_0 to u_station_3,   a register each way for the two partitions of
+                             u_station_relay               row q; the relay takes the bus to the
+                                                           stations of rows 2 and 3
 throttle          top        u_throttle_0 to u_throttle_3  occupancy compare for the 8 slices of a row
 ring station      top        u_ring                        configuration registers, handshake to clk
 MBIST controller  top        u_mbist                       March C- sequencer
@@ -61,8 +62,8 @@ Edge  Register
 ====  ==============================================================
 1     ingress link register
 2     dispatch register (slice number, credit check)
-3     station S0 output
-4     station S1 output, partition input register of rows 0 and 1
+3     station output of rows 0 and 1, relay station output
+4     station output of rows 2 and 3, partition input register of rows 0 and 1
 5     partition input register of rows 2 and 3
 6     data and address queue write, head compare register
 7     data SRAM read of beat 0
@@ -161,6 +162,13 @@ shift  1          1        0           test_mode only
 mbist  0          0        1           all three pins
 =====  =========  =======  ==========  ===============
 
+The clock reaches every register of the bridge at one mean arrival. The top
+drives the partitions' clk pins from a trunk of its own up the spine, with one
+driver for each row, and its own registers from a tree behind delay cells. The
+mean register arrival of each partition copy and that of the top's registers
+agree within 5 ps at SS and at FF, so that the partition's port budgets and the
+top's own constraints count from the same instant.
+
 Because the shift constraints leave scan_en free, scan capture (test_mode 1,
 scan_en 0) is timed as well, including the capture paths between the two
 domains on scan_clk. The constraints are given in Constraints and port budgets.
@@ -175,8 +183,9 @@ be low for at least 2 clk periods and ring_rst_n for at least 2 ring_clk
 periods, or the synchronizer can miss them.
 
 The reset unit holds rst_main while the synchronized rst_n is low and for 8
-cycles after. rst_main reaches rows 0 and 1 through S0 and rows 2 and 3 through
-S0 and S1, and the partition input register adds one stage. A queue credit
+cycles after. rst_main reaches rows 0 and 1 through their own stations and
+rows 2 and 3 through the relay station and their own, and the partition input
+register adds one stage. A queue credit
 returns through three stages. A credit sent just before a partition entered
 reset therefore reaches dispatch within 6 cycles of rst_main, while dispatch is
 still held. A line can leave a partition until the reset reaches it, so each
@@ -238,8 +247,8 @@ with 1.2 or 0.5 mW, which gives 21.2 mW per partition and 169.6 mW on the die
 A rising mbist_start while mbist_mode is 1 starts March C- (up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0)) over addresses 0 to 63. The
 controller tests one row (partition pair) at a time to keep test power within a
-few times the functional level. It sends one command per cycle through S0 and
-S1 and waits for both engines to finish. Each engine writes the background bit
+few times the functional level. It sends one command per cycle through the
+stations and waits for both engines to finish. Each engine writes the background bit
 to its 20 macros and compares read data after the capture register. The address
 queue macro takes only addresses 0 to 31. mbist_fail is the OR of the sticky
 fails of the engines and is valid with mbist_done. A pair takes 10 x 64 = 640
@@ -317,8 +326,15 @@ and two 3.456 um strips for port buffers at the die edge
 ingress, dispatch, MBIST and the clock roots, four rows of 172.8 um, three
 8.64 um channels and a 9.18 um north band for the ring
 (17.28 + 4 x 172.8 + 3 x 8.64 + 9.18). The channels stay within the 10 um
-allowed, and the partitions stand on the 8.64 um and 1.728 um grids. S0 and S1
-are two rows apart, about 360 um. The 305 link pins and clk are spread along the
+allowed, and the partitions stand on the 8.64 um and 1.728 um grids. Each
+row's station stands in the spine at the middle of its row, so that a station
+register reaches the spine-edge pins of its two partitions over at most about
+90 um along the spine and 26 um across it, and drives no other load. The
+row's throttle stands below its station. The relay station stands above the
+row 1 station and feeds the stations of rows 2 and 3, about 110 and 290 um
+away, with registers of its own, so that no partition input shares a net
+with that hop. The main-domain copy of the configuration stands at the
+spine's centre. The 304 link pins and clk are spread along the
 south edge, the ring pins are on the north edge, and the slice pins stand beside
 their partition on the west and east edges. The scan, test and reset pins and
 the slower clocks are placed beside the logic they feed, on whichever edge is
@@ -377,8 +393,8 @@ The known risks are listed below.
 - The partition clock latency enters the station to partition paths, which only
   flat timing shows.
 - SLVT may exceed its limit of 35% of cells.
-- A repeater register on the 130 ps hop from S0 to S1 would use up the last
-  cycle of latency margin.
+- A repeater register on the hop from the relay station to the row 3 station
+  would use up the last cycle of latency margin.
 
 13 Measured results
 ===================
