@@ -55,7 +55,9 @@ module stash_bridge
   localparam int PART_SLICE_BITS = $clog2(SB_PART_SLICES);
   localparam int BIST_ADDR_BITS  = $clog2(SB_QUEUE_BEATS);
   localparam int ROW_SLICES      = 2 * SB_PART_SLICES;
-  localparam int NEAR_PARTITIONS = SB_PARTITIONS / 2;
+  localparam int ROW_PARTITIONS  = 2;
+  localparam int FAR_PARTITIONS  = SB_PARTITIONS / 2;
+  localparam int FAR_SLICES      = FAR_PARTITIONS * SB_PART_SLICES;
 
   // Clocks and resets
   logic                              clk_main;
@@ -91,39 +93,90 @@ module stash_bridge
   logic                              bist_value;
   logic                              bist_last;
 
-  // Station S0 outputs
-  logic                              s0_rst;
-  logic [SB_PARTITIONS-1:0]          s0_bus_valid;
-  logic [PART_SLICE_BITS-1:0]        s0_bus_slice;
-  logic                              s0_bus_last;
-  logic [SB_ADDR_BITS-1:0]           s0_bus_addr;
-  logic [SB_DATA_BITS-1:0]           s0_bus_data;
-  logic [SB_WAY_BITS-1:0]            s0_cfg_way_mask;
-  logic [SB_PARTITIONS-1:0]          s0_bist_valid;
-  logic                              s0_bist_write;
-  logic [BIST_ADDR_BITS-1:0]         s0_bist_addr;
-  logic                              s0_bist_value;
-  logic                              s0_bist_last;
-  logic [SB_SLICES-1:0]              s0_queue_credit;
-  logic [SB_PARTITIONS-1:0]          s0_bist_done;
-  logic [SB_PARTITIONS-1:0]          s0_bist_fail;
+  // Row 0 station outputs
+  logic                              r0_rst;
+  logic [ROW_PARTITIONS-1:0]          r0_bus_valid;
+  logic [PART_SLICE_BITS-1:0]        r0_bus_slice;
+  logic                              r0_bus_last;
+  logic [SB_ADDR_BITS-1:0]           r0_bus_addr;
+  logic [SB_DATA_BITS-1:0]           r0_bus_data;
+  logic [SB_WAY_BITS-1:0]            r0_cfg_way_mask;
+  logic [ROW_PARTITIONS-1:0]          r0_bist_valid;
+  logic                              r0_bist_write;
+  logic [BIST_ADDR_BITS-1:0]         r0_bist_addr;
+  logic                              r0_bist_value;
+  logic                              r0_bist_last;
+  logic [ROW_SLICES-1:0]              r0_queue_credit;
+  logic [ROW_PARTITIONS-1:0]          r0_bist_done;
+  logic [ROW_PARTITIONS-1:0]          r0_bist_fail;
 
-  // Station S1 outputs
-  logic                              s1_rst;
-  logic [NEAR_PARTITIONS-1:0]        s1_bus_valid;
-  logic [PART_SLICE_BITS-1:0]        s1_bus_slice;
-  logic                              s1_bus_last;
-  logic [SB_ADDR_BITS-1:0]           s1_bus_addr;
-  logic [SB_DATA_BITS-1:0]           s1_bus_data;
-  logic [SB_WAY_BITS-1:0]            s1_cfg_way_mask;
-  logic [NEAR_PARTITIONS-1:0]        s1_bist_valid;
-  logic                              s1_bist_write;
-  logic [BIST_ADDR_BITS-1:0]         s1_bist_addr;
-  logic                              s1_bist_value;
-  logic                              s1_bist_last;
-  logic [SB_SLICES/2-1:0]            s1_queue_credit;
-  logic [NEAR_PARTITIONS-1:0]        s1_bist_done;
-  logic [NEAR_PARTITIONS-1:0]        s1_bist_fail;
+  // Row 1 station outputs
+  logic                              r1_rst;
+  logic [ROW_PARTITIONS-1:0]          r1_bus_valid;
+  logic [PART_SLICE_BITS-1:0]        r1_bus_slice;
+  logic                              r1_bus_last;
+  logic [SB_ADDR_BITS-1:0]           r1_bus_addr;
+  logic [SB_DATA_BITS-1:0]           r1_bus_data;
+  logic [SB_WAY_BITS-1:0]            r1_cfg_way_mask;
+  logic [ROW_PARTITIONS-1:0]          r1_bist_valid;
+  logic                              r1_bist_write;
+  logic [BIST_ADDR_BITS-1:0]         r1_bist_addr;
+  logic                              r1_bist_value;
+  logic                              r1_bist_last;
+  logic [ROW_SLICES-1:0]              r1_queue_credit;
+  logic [ROW_PARTITIONS-1:0]          r1_bist_done;
+  logic [ROW_PARTITIONS-1:0]          r1_bist_fail;
+
+  // Row 2 station outputs
+  logic                              r2_rst;
+  logic [ROW_PARTITIONS-1:0]          r2_bus_valid;
+  logic [PART_SLICE_BITS-1:0]        r2_bus_slice;
+  logic                              r2_bus_last;
+  logic [SB_ADDR_BITS-1:0]           r2_bus_addr;
+  logic [SB_DATA_BITS-1:0]           r2_bus_data;
+  logic [SB_WAY_BITS-1:0]            r2_cfg_way_mask;
+  logic [ROW_PARTITIONS-1:0]          r2_bist_valid;
+  logic                              r2_bist_write;
+  logic [BIST_ADDR_BITS-1:0]         r2_bist_addr;
+  logic                              r2_bist_value;
+  logic                              r2_bist_last;
+  logic [ROW_SLICES-1:0]              r2_queue_credit;
+  logic [ROW_PARTITIONS-1:0]          r2_bist_done;
+  logic [ROW_PARTITIONS-1:0]          r2_bist_fail;
+
+  // Row 3 station outputs
+  logic                              r3_rst;
+  logic [ROW_PARTITIONS-1:0]          r3_bus_valid;
+  logic [PART_SLICE_BITS-1:0]        r3_bus_slice;
+  logic                              r3_bus_last;
+  logic [SB_ADDR_BITS-1:0]           r3_bus_addr;
+  logic [SB_DATA_BITS-1:0]           r3_bus_data;
+  logic [SB_WAY_BITS-1:0]            r3_cfg_way_mask;
+  logic [ROW_PARTITIONS-1:0]          r3_bist_valid;
+  logic                              r3_bist_write;
+  logic [BIST_ADDR_BITS-1:0]         r3_bist_addr;
+  logic                              r3_bist_value;
+  logic                              r3_bist_last;
+  logic [ROW_SLICES-1:0]              r3_queue_credit;
+  logic [ROW_PARTITIONS-1:0]          r3_bist_done;
+  logic [ROW_PARTITIONS-1:0]          r3_bist_fail;
+
+  // Relay station outputs, toward rows 2 and 3
+  logic                              relay_rst;
+  logic [FAR_PARTITIONS-1:0]          relay_bus_valid;
+  logic [PART_SLICE_BITS-1:0]        relay_bus_slice;
+  logic                              relay_bus_last;
+  logic [SB_ADDR_BITS-1:0]           relay_bus_addr;
+  logic [SB_DATA_BITS-1:0]           relay_bus_data;
+  logic [SB_WAY_BITS-1:0]            relay_cfg_way_mask;
+  logic [FAR_PARTITIONS-1:0]          relay_bist_valid;
+  logic                              relay_bist_write;
+  logic [BIST_ADDR_BITS-1:0]         relay_bist_addr;
+  logic                              relay_bist_value;
+  logic                              relay_bist_last;
+  logic [FAR_SLICES-1:0]              relay_queue_credit;
+  logic [FAR_PARTITIONS-1:0]          relay_bist_done;
+  logic [FAR_PARTITIONS-1:0]          relay_bist_fail;
 
   // Partition edge
   logic [SB_SLICES-1:0]              throttle;
@@ -189,7 +242,7 @@ module stash_bridge
     .head_addr    (head_addr),
     .head_data    (head_data),
     .head_take    (head_take),
-    .queue_credit (s0_queue_credit),
+    .queue_credit ({relay_queue_credit, r1_queue_credit, r0_queue_credit}),
     .bus_valid    (bus_valid),
     .bus_slice    (bus_slice),
     .bus_last     (bus_last),
@@ -207,8 +260,8 @@ module stash_bridge
     .bist_addr   (bist_addr),
     .bist_value  (bist_value),
     .bist_last   (bist_last),
-    .bist_done   (s0_bist_done),
-    .bist_fail   (s0_bist_fail),
+    .bist_done   ({relay_bist_done, r1_bist_done, r0_bist_done}),
+    .bist_fail   ({relay_bist_fail, r1_bist_fail, r0_bist_fail}),
     .mbist_done  (mbist_done),
     .mbist_fail  (mbist_fail)
   );
@@ -217,76 +270,187 @@ module stash_bridge
   // Stations
   // ==========================================================================
 
+  // One station beside each row drives its two partitions. Rows 2 and 3 take
+  // the bus from the relay station, in the same cycle as rows 0 and 1 take
+  // it from the spine.
   sb_station #(
-    .PARTITIONS (SB_PARTITIONS)
+    .PARTITIONS (ROW_PARTITIONS)
   ) u_station_0 (
     .clk              (clk_main),
     .rst_in           (rst_main),
-    .bus_valid_in     (bus_valid),
+    .bus_valid_in     (bus_valid[1:0]),
     .bus_slice_in     (bus_slice),
     .bus_last_in      (bus_last),
     .bus_addr_in      (bus_addr),
     .bus_data_in      (bus_data),
     .cfg_way_mask_in  (cfg_way_mask),
-    .bist_valid_in    (bist_valid),
+    .bist_valid_in    (bist_valid[1:0]),
     .bist_write_in    (bist_write),
     .bist_addr_in     (bist_addr),
     .bist_value_in    (bist_value),
     .bist_last_in     (bist_last),
-    .rst_out          (s0_rst),
-    .bus_valid_out    (s0_bus_valid),
-    .bus_slice_out    (s0_bus_slice),
-    .bus_last_out     (s0_bus_last),
-    .bus_addr_out     (s0_bus_addr),
-    .bus_data_out     (s0_bus_data),
-    .cfg_way_mask_out (s0_cfg_way_mask),
-    .bist_valid_out   (s0_bist_valid),
-    .bist_write_out   (s0_bist_write),
-    .bist_addr_out    (s0_bist_addr),
-    .bist_value_out   (s0_bist_value),
-    .bist_last_out    (s0_bist_last),
-    .queue_credit_in  ({s1_queue_credit, queue_credit[SB_SLICES/2-1:0]}),
-    .bist_done_in     ({s1_bist_done, bist_done[NEAR_PARTITIONS-1:0]}),
-    .bist_fail_in     ({s1_bist_fail, bist_fail[NEAR_PARTITIONS-1:0]}),
-    .queue_credit_out (s0_queue_credit),
-    .bist_done_out    (s0_bist_done),
-    .bist_fail_out    (s0_bist_fail)
+    .rst_out          (r0_rst),
+    .bus_valid_out    (r0_bus_valid),
+    .bus_slice_out    (r0_bus_slice),
+    .bus_last_out     (r0_bus_last),
+    .bus_addr_out     (r0_bus_addr),
+    .bus_data_out     (r0_bus_data),
+    .cfg_way_mask_out (r0_cfg_way_mask),
+    .bist_valid_out   (r0_bist_valid),
+    .bist_write_out   (r0_bist_write),
+    .bist_addr_out    (r0_bist_addr),
+    .bist_value_out   (r0_bist_value),
+    .bist_last_out    (r0_bist_last),
+    .queue_credit_in  (queue_credit[0*ROW_SLICES +: ROW_SLICES]),
+    .bist_done_in     (bist_done[1:0]),
+    .bist_fail_in     (bist_fail[1:0]),
+    .queue_credit_out (r0_queue_credit),
+    .bist_done_out    (r0_bist_done),
+    .bist_fail_out    (r0_bist_fail)
   );
 
   sb_station #(
-    .PARTITIONS (NEAR_PARTITIONS)
+    .PARTITIONS (ROW_PARTITIONS)
   ) u_station_1 (
     .clk              (clk_main),
-    .rst_in           (s0_rst),
-    .bus_valid_in     (s0_bus_valid[SB_PARTITIONS-1:NEAR_PARTITIONS]),
-    .bus_slice_in     (s0_bus_slice),
-    .bus_last_in      (s0_bus_last),
-    .bus_addr_in      (s0_bus_addr),
-    .bus_data_in      (s0_bus_data),
-    .cfg_way_mask_in  (s0_cfg_way_mask),
-    .bist_valid_in    (s0_bist_valid[SB_PARTITIONS-1:NEAR_PARTITIONS]),
-    .bist_write_in    (s0_bist_write),
-    .bist_addr_in     (s0_bist_addr),
-    .bist_value_in    (s0_bist_value),
-    .bist_last_in     (s0_bist_last),
-    .rst_out          (s1_rst),
-    .bus_valid_out    (s1_bus_valid),
-    .bus_slice_out    (s1_bus_slice),
-    .bus_last_out     (s1_bus_last),
-    .bus_addr_out     (s1_bus_addr),
-    .bus_data_out     (s1_bus_data),
-    .cfg_way_mask_out (s1_cfg_way_mask),
-    .bist_valid_out   (s1_bist_valid),
-    .bist_write_out   (s1_bist_write),
-    .bist_addr_out    (s1_bist_addr),
-    .bist_value_out   (s1_bist_value),
-    .bist_last_out    (s1_bist_last),
-    .queue_credit_in  (queue_credit[SB_SLICES-1:SB_SLICES/2]),
-    .bist_done_in     (bist_done[SB_PARTITIONS-1:NEAR_PARTITIONS]),
-    .bist_fail_in     (bist_fail[SB_PARTITIONS-1:NEAR_PARTITIONS]),
-    .queue_credit_out (s1_queue_credit),
-    .bist_done_out    (s1_bist_done),
-    .bist_fail_out    (s1_bist_fail)
+    .rst_in           (rst_main),
+    .bus_valid_in     (bus_valid[3:2]),
+    .bus_slice_in     (bus_slice),
+    .bus_last_in      (bus_last),
+    .bus_addr_in      (bus_addr),
+    .bus_data_in      (bus_data),
+    .cfg_way_mask_in  (cfg_way_mask),
+    .bist_valid_in    (bist_valid[3:2]),
+    .bist_write_in    (bist_write),
+    .bist_addr_in     (bist_addr),
+    .bist_value_in    (bist_value),
+    .bist_last_in     (bist_last),
+    .rst_out          (r1_rst),
+    .bus_valid_out    (r1_bus_valid),
+    .bus_slice_out    (r1_bus_slice),
+    .bus_last_out     (r1_bus_last),
+    .bus_addr_out     (r1_bus_addr),
+    .bus_data_out     (r1_bus_data),
+    .cfg_way_mask_out (r1_cfg_way_mask),
+    .bist_valid_out   (r1_bist_valid),
+    .bist_write_out   (r1_bist_write),
+    .bist_addr_out    (r1_bist_addr),
+    .bist_value_out   (r1_bist_value),
+    .bist_last_out    (r1_bist_last),
+    .queue_credit_in  (queue_credit[1*ROW_SLICES +: ROW_SLICES]),
+    .bist_done_in     (bist_done[3:2]),
+    .bist_fail_in     (bist_fail[3:2]),
+    .queue_credit_out (r1_queue_credit),
+    .bist_done_out    (r1_bist_done),
+    .bist_fail_out    (r1_bist_fail)
+  );
+
+  sb_station #(
+    .PARTITIONS (FAR_PARTITIONS)
+  ) u_station_relay (
+    .clk              (clk_main),
+    .rst_in           (rst_main),
+    .bus_valid_in     (bus_valid[7:4]),
+    .bus_slice_in     (bus_slice),
+    .bus_last_in      (bus_last),
+    .bus_addr_in      (bus_addr),
+    .bus_data_in      (bus_data),
+    .cfg_way_mask_in  (cfg_way_mask),
+    .bist_valid_in    (bist_valid[7:4]),
+    .bist_write_in    (bist_write),
+    .bist_addr_in     (bist_addr),
+    .bist_value_in    (bist_value),
+    .bist_last_in     (bist_last),
+    .rst_out          (relay_rst),
+    .bus_valid_out    (relay_bus_valid),
+    .bus_slice_out    (relay_bus_slice),
+    .bus_last_out     (relay_bus_last),
+    .bus_addr_out     (relay_bus_addr),
+    .bus_data_out     (relay_bus_data),
+    .cfg_way_mask_out (relay_cfg_way_mask),
+    .bist_valid_out   (relay_bist_valid),
+    .bist_write_out   (relay_bist_write),
+    .bist_addr_out    (relay_bist_addr),
+    .bist_value_out   (relay_bist_value),
+    .bist_last_out    (relay_bist_last),
+    .queue_credit_in  ({r3_queue_credit, r2_queue_credit}),
+    .bist_done_in     ({r3_bist_done, r2_bist_done}),
+    .bist_fail_in     ({r3_bist_fail, r2_bist_fail}),
+    .queue_credit_out (relay_queue_credit),
+    .bist_done_out    (relay_bist_done),
+    .bist_fail_out    (relay_bist_fail)
+  );
+
+  sb_station #(
+    .PARTITIONS (ROW_PARTITIONS)
+  ) u_station_2 (
+    .clk              (clk_main),
+    .rst_in           (relay_rst),
+    .bus_valid_in     (relay_bus_valid[1:0]),
+    .bus_slice_in     (relay_bus_slice),
+    .bus_last_in      (relay_bus_last),
+    .bus_addr_in      (relay_bus_addr),
+    .bus_data_in      (relay_bus_data),
+    .cfg_way_mask_in  (relay_cfg_way_mask),
+    .bist_valid_in    (relay_bist_valid[1:0]),
+    .bist_write_in    (relay_bist_write),
+    .bist_addr_in     (relay_bist_addr),
+    .bist_value_in    (relay_bist_value),
+    .bist_last_in     (relay_bist_last),
+    .rst_out          (r2_rst),
+    .bus_valid_out    (r2_bus_valid),
+    .bus_slice_out    (r2_bus_slice),
+    .bus_last_out     (r2_bus_last),
+    .bus_addr_out     (r2_bus_addr),
+    .bus_data_out     (r2_bus_data),
+    .cfg_way_mask_out (r2_cfg_way_mask),
+    .bist_valid_out   (r2_bist_valid),
+    .bist_write_out   (r2_bist_write),
+    .bist_addr_out    (r2_bist_addr),
+    .bist_value_out   (r2_bist_value),
+    .bist_last_out    (r2_bist_last),
+    .queue_credit_in  (queue_credit[2*ROW_SLICES +: ROW_SLICES]),
+    .bist_done_in     (bist_done[5:4]),
+    .bist_fail_in     (bist_fail[5:4]),
+    .queue_credit_out (r2_queue_credit),
+    .bist_done_out    (r2_bist_done),
+    .bist_fail_out    (r2_bist_fail)
+  );
+
+  sb_station #(
+    .PARTITIONS (ROW_PARTITIONS)
+  ) u_station_3 (
+    .clk              (clk_main),
+    .rst_in           (relay_rst),
+    .bus_valid_in     (relay_bus_valid[3:2]),
+    .bus_slice_in     (relay_bus_slice),
+    .bus_last_in      (relay_bus_last),
+    .bus_addr_in      (relay_bus_addr),
+    .bus_data_in      (relay_bus_data),
+    .cfg_way_mask_in  (relay_cfg_way_mask),
+    .bist_valid_in    (relay_bist_valid[3:2]),
+    .bist_write_in    (relay_bist_write),
+    .bist_addr_in     (relay_bist_addr),
+    .bist_value_in    (relay_bist_value),
+    .bist_last_in     (relay_bist_last),
+    .rst_out          (r3_rst),
+    .bus_valid_out    (r3_bus_valid),
+    .bus_slice_out    (r3_bus_slice),
+    .bus_last_out     (r3_bus_last),
+    .bus_addr_out     (r3_bus_addr),
+    .bus_data_out     (r3_bus_data),
+    .cfg_way_mask_out (r3_cfg_way_mask),
+    .bist_valid_out   (r3_bist_valid),
+    .bist_write_out   (r3_bist_write),
+    .bist_addr_out    (r3_bist_addr),
+    .bist_value_out   (r3_bist_value),
+    .bist_last_out    (r3_bist_last),
+    .queue_credit_in  (queue_credit[3*ROW_SLICES +: ROW_SLICES]),
+    .bist_done_in     (bist_done[7:6]),
+    .bist_fail_in     (bist_fail[7:6]),
+    .queue_credit_out (r3_queue_credit),
+    .bist_done_out    (r3_bist_done),
+    .bist_fail_out    (r3_bist_fail)
   );
 
   // ==========================================================================
@@ -296,7 +460,7 @@ module stash_bridge
   sb_throttle u_throttle_0 (
     .clk             (clk_main),
     .rst             (rst_main),
-    .rst_row         (s0_rst),
+    .rst_row         (r0_rst),
     .threshold       (cfg_threshold),
     .slice_occupancy (slice_occupancy[0*ROW_SLICES*SB_OCC_BITS +: ROW_SLICES*SB_OCC_BITS]),
     .throttle        (throttle[0*ROW_SLICES +: ROW_SLICES])
@@ -305,7 +469,7 @@ module stash_bridge
   sb_throttle u_throttle_1 (
     .clk             (clk_main),
     .rst             (rst_main),
-    .rst_row         (s0_rst),
+    .rst_row         (r1_rst),
     .threshold       (cfg_threshold),
     .slice_occupancy (slice_occupancy[1*ROW_SLICES*SB_OCC_BITS +: ROW_SLICES*SB_OCC_BITS]),
     .throttle        (throttle[1*ROW_SLICES +: ROW_SLICES])
@@ -314,7 +478,7 @@ module stash_bridge
   sb_throttle u_throttle_2 (
     .clk             (clk_main),
     .rst             (rst_main),
-    .rst_row         (s1_rst),
+    .rst_row         (r2_rst),
     .threshold       (cfg_threshold),
     .slice_occupancy (slice_occupancy[2*ROW_SLICES*SB_OCC_BITS +: ROW_SLICES*SB_OCC_BITS]),
     .throttle        (throttle[2*ROW_SLICES +: ROW_SLICES])
@@ -323,7 +487,7 @@ module stash_bridge
   sb_throttle u_throttle_3 (
     .clk             (clk_main),
     .rst             (rst_main),
-    .rst_row         (s1_rst),
+    .rst_row         (r3_rst),
     .threshold       (cfg_threshold),
     .slice_occupancy (slice_occupancy[3*ROW_SLICES*SB_OCC_BITS +: ROW_SLICES*SB_OCC_BITS]),
     .throttle        (throttle[3*ROW_SLICES +: ROW_SLICES])
@@ -359,20 +523,20 @@ module stash_bridge
   // Partition 0, row 0, west
   stash_partition u_partition_0 (
     .clk                (clk_main),
-    .rst                (s0_rst),
-    .bus_valid          (s0_bus_valid[0]),
-    .bus_slice          (s0_bus_slice),
-    .bus_last           (s0_bus_last),
-    .bus_addr           (s0_bus_addr),
-    .bus_data           (s0_bus_data),
-    .cfg_way_mask       (s0_cfg_way_mask),
+    .rst                (r0_rst),
+    .bus_valid          (r0_bus_valid[0]),
+    .bus_slice          (r0_bus_slice),
+    .bus_last           (r0_bus_last),
+    .bus_addr           (r0_bus_addr),
+    .bus_data           (r0_bus_data),
+    .cfg_way_mask       (r0_cfg_way_mask),
     .throttle           (throttle[0*4 +: 4]),
     .queue_credit       (queue_credit[0*4 +: 4]),
-    .bist_valid         (s0_bist_valid[0]),
-    .bist_write         (s0_bist_write),
-    .bist_addr          (s0_bist_addr),
-    .bist_value         (s0_bist_value),
-    .bist_last          (s0_bist_last),
+    .bist_valid         (r0_bist_valid[0]),
+    .bist_write         (r0_bist_write),
+    .bist_addr          (r0_bist_addr),
+    .bist_value         (r0_bist_value),
+    .bist_last          (r0_bist_last),
     .bist_done          (bist_done[0]),
     .bist_fail          (bist_fail[0]),
     .scan_in            (scan_in[8+0*16 +: 16]),
@@ -394,20 +558,20 @@ module stash_bridge
   // Partition 1, row 0, east
   stash_partition u_partition_1 (
     .clk                (clk_main),
-    .rst                (s0_rst),
-    .bus_valid          (s0_bus_valid[1]),
-    .bus_slice          (s0_bus_slice),
-    .bus_last           (s0_bus_last),
-    .bus_addr           (s0_bus_addr),
-    .bus_data           (s0_bus_data),
-    .cfg_way_mask       (s0_cfg_way_mask),
+    .rst                (r0_rst),
+    .bus_valid          (r0_bus_valid[1]),
+    .bus_slice          (r0_bus_slice),
+    .bus_last           (r0_bus_last),
+    .bus_addr           (r0_bus_addr),
+    .bus_data           (r0_bus_data),
+    .cfg_way_mask       (r0_cfg_way_mask),
     .throttle           (throttle[1*4 +: 4]),
     .queue_credit       (queue_credit[1*4 +: 4]),
-    .bist_valid         (s0_bist_valid[1]),
-    .bist_write         (s0_bist_write),
-    .bist_addr          (s0_bist_addr),
-    .bist_value         (s0_bist_value),
-    .bist_last          (s0_bist_last),
+    .bist_valid         (r0_bist_valid[1]),
+    .bist_write         (r0_bist_write),
+    .bist_addr          (r0_bist_addr),
+    .bist_value         (r0_bist_value),
+    .bist_last          (r0_bist_last),
     .bist_done          (bist_done[1]),
     .bist_fail          (bist_fail[1]),
     .scan_in            (scan_in[8+1*16 +: 16]),
@@ -429,20 +593,20 @@ module stash_bridge
   // Partition 2, row 1, west
   stash_partition u_partition_2 (
     .clk                (clk_main),
-    .rst                (s0_rst),
-    .bus_valid          (s0_bus_valid[2]),
-    .bus_slice          (s0_bus_slice),
-    .bus_last           (s0_bus_last),
-    .bus_addr           (s0_bus_addr),
-    .bus_data           (s0_bus_data),
-    .cfg_way_mask       (s0_cfg_way_mask),
+    .rst                (r1_rst),
+    .bus_valid          (r1_bus_valid[0]),
+    .bus_slice          (r1_bus_slice),
+    .bus_last           (r1_bus_last),
+    .bus_addr           (r1_bus_addr),
+    .bus_data           (r1_bus_data),
+    .cfg_way_mask       (r1_cfg_way_mask),
     .throttle           (throttle[2*4 +: 4]),
     .queue_credit       (queue_credit[2*4 +: 4]),
-    .bist_valid         (s0_bist_valid[2]),
-    .bist_write         (s0_bist_write),
-    .bist_addr          (s0_bist_addr),
-    .bist_value         (s0_bist_value),
-    .bist_last          (s0_bist_last),
+    .bist_valid         (r1_bist_valid[0]),
+    .bist_write         (r1_bist_write),
+    .bist_addr          (r1_bist_addr),
+    .bist_value         (r1_bist_value),
+    .bist_last          (r1_bist_last),
     .bist_done          (bist_done[2]),
     .bist_fail          (bist_fail[2]),
     .scan_in            (scan_in[8+2*16 +: 16]),
@@ -464,20 +628,20 @@ module stash_bridge
   // Partition 3, row 1, east
   stash_partition u_partition_3 (
     .clk                (clk_main),
-    .rst                (s0_rst),
-    .bus_valid          (s0_bus_valid[3]),
-    .bus_slice          (s0_bus_slice),
-    .bus_last           (s0_bus_last),
-    .bus_addr           (s0_bus_addr),
-    .bus_data           (s0_bus_data),
-    .cfg_way_mask       (s0_cfg_way_mask),
+    .rst                (r1_rst),
+    .bus_valid          (r1_bus_valid[1]),
+    .bus_slice          (r1_bus_slice),
+    .bus_last           (r1_bus_last),
+    .bus_addr           (r1_bus_addr),
+    .bus_data           (r1_bus_data),
+    .cfg_way_mask       (r1_cfg_way_mask),
     .throttle           (throttle[3*4 +: 4]),
     .queue_credit       (queue_credit[3*4 +: 4]),
-    .bist_valid         (s0_bist_valid[3]),
-    .bist_write         (s0_bist_write),
-    .bist_addr          (s0_bist_addr),
-    .bist_value         (s0_bist_value),
-    .bist_last          (s0_bist_last),
+    .bist_valid         (r1_bist_valid[1]),
+    .bist_write         (r1_bist_write),
+    .bist_addr          (r1_bist_addr),
+    .bist_value         (r1_bist_value),
+    .bist_last          (r1_bist_last),
     .bist_done          (bist_done[3]),
     .bist_fail          (bist_fail[3]),
     .scan_in            (scan_in[8+3*16 +: 16]),
@@ -499,20 +663,20 @@ module stash_bridge
   // Partition 4, row 2, west
   stash_partition u_partition_4 (
     .clk                (clk_main),
-    .rst                (s1_rst),
-    .bus_valid          (s1_bus_valid[0]),
-    .bus_slice          (s1_bus_slice),
-    .bus_last           (s1_bus_last),
-    .bus_addr           (s1_bus_addr),
-    .bus_data           (s1_bus_data),
-    .cfg_way_mask       (s1_cfg_way_mask),
+    .rst                (r2_rst),
+    .bus_valid          (r2_bus_valid[0]),
+    .bus_slice          (r2_bus_slice),
+    .bus_last           (r2_bus_last),
+    .bus_addr           (r2_bus_addr),
+    .bus_data           (r2_bus_data),
+    .cfg_way_mask       (r2_cfg_way_mask),
     .throttle           (throttle[4*4 +: 4]),
     .queue_credit       (queue_credit[4*4 +: 4]),
-    .bist_valid         (s1_bist_valid[0]),
-    .bist_write         (s1_bist_write),
-    .bist_addr          (s1_bist_addr),
-    .bist_value         (s1_bist_value),
-    .bist_last          (s1_bist_last),
+    .bist_valid         (r2_bist_valid[0]),
+    .bist_write         (r2_bist_write),
+    .bist_addr          (r2_bist_addr),
+    .bist_value         (r2_bist_value),
+    .bist_last          (r2_bist_last),
     .bist_done          (bist_done[4]),
     .bist_fail          (bist_fail[4]),
     .scan_in            (scan_in[8+4*16 +: 16]),
@@ -534,20 +698,20 @@ module stash_bridge
   // Partition 5, row 2, east
   stash_partition u_partition_5 (
     .clk                (clk_main),
-    .rst                (s1_rst),
-    .bus_valid          (s1_bus_valid[1]),
-    .bus_slice          (s1_bus_slice),
-    .bus_last           (s1_bus_last),
-    .bus_addr           (s1_bus_addr),
-    .bus_data           (s1_bus_data),
-    .cfg_way_mask       (s1_cfg_way_mask),
+    .rst                (r2_rst),
+    .bus_valid          (r2_bus_valid[1]),
+    .bus_slice          (r2_bus_slice),
+    .bus_last           (r2_bus_last),
+    .bus_addr           (r2_bus_addr),
+    .bus_data           (r2_bus_data),
+    .cfg_way_mask       (r2_cfg_way_mask),
     .throttle           (throttle[5*4 +: 4]),
     .queue_credit       (queue_credit[5*4 +: 4]),
-    .bist_valid         (s1_bist_valid[1]),
-    .bist_write         (s1_bist_write),
-    .bist_addr          (s1_bist_addr),
-    .bist_value         (s1_bist_value),
-    .bist_last          (s1_bist_last),
+    .bist_valid         (r2_bist_valid[1]),
+    .bist_write         (r2_bist_write),
+    .bist_addr          (r2_bist_addr),
+    .bist_value         (r2_bist_value),
+    .bist_last          (r2_bist_last),
     .bist_done          (bist_done[5]),
     .bist_fail          (bist_fail[5]),
     .scan_in            (scan_in[8+5*16 +: 16]),
@@ -569,20 +733,20 @@ module stash_bridge
   // Partition 6, row 3, west
   stash_partition u_partition_6 (
     .clk                (clk_main),
-    .rst                (s1_rst),
-    .bus_valid          (s1_bus_valid[2]),
-    .bus_slice          (s1_bus_slice),
-    .bus_last           (s1_bus_last),
-    .bus_addr           (s1_bus_addr),
-    .bus_data           (s1_bus_data),
-    .cfg_way_mask       (s1_cfg_way_mask),
+    .rst                (r3_rst),
+    .bus_valid          (r3_bus_valid[0]),
+    .bus_slice          (r3_bus_slice),
+    .bus_last           (r3_bus_last),
+    .bus_addr           (r3_bus_addr),
+    .bus_data           (r3_bus_data),
+    .cfg_way_mask       (r3_cfg_way_mask),
     .throttle           (throttle[6*4 +: 4]),
     .queue_credit       (queue_credit[6*4 +: 4]),
-    .bist_valid         (s1_bist_valid[2]),
-    .bist_write         (s1_bist_write),
-    .bist_addr          (s1_bist_addr),
-    .bist_value         (s1_bist_value),
-    .bist_last          (s1_bist_last),
+    .bist_valid         (r3_bist_valid[0]),
+    .bist_write         (r3_bist_write),
+    .bist_addr          (r3_bist_addr),
+    .bist_value         (r3_bist_value),
+    .bist_last          (r3_bist_last),
     .bist_done          (bist_done[6]),
     .bist_fail          (bist_fail[6]),
     .scan_in            (scan_in[8+6*16 +: 16]),
@@ -604,20 +768,20 @@ module stash_bridge
   // Partition 7, row 3, east
   stash_partition u_partition_7 (
     .clk                (clk_main),
-    .rst                (s1_rst),
-    .bus_valid          (s1_bus_valid[3]),
-    .bus_slice          (s1_bus_slice),
-    .bus_last           (s1_bus_last),
-    .bus_addr           (s1_bus_addr),
-    .bus_data           (s1_bus_data),
-    .cfg_way_mask       (s1_cfg_way_mask),
+    .rst                (r3_rst),
+    .bus_valid          (r3_bus_valid[1]),
+    .bus_slice          (r3_bus_slice),
+    .bus_last           (r3_bus_last),
+    .bus_addr           (r3_bus_addr),
+    .bus_data           (r3_bus_data),
+    .cfg_way_mask       (r3_cfg_way_mask),
     .throttle           (throttle[7*4 +: 4]),
     .queue_credit       (queue_credit[7*4 +: 4]),
-    .bist_valid         (s1_bist_valid[3]),
-    .bist_write         (s1_bist_write),
-    .bist_addr          (s1_bist_addr),
-    .bist_value         (s1_bist_value),
-    .bist_last          (s1_bist_last),
+    .bist_valid         (r3_bist_valid[1]),
+    .bist_write         (r3_bist_write),
+    .bist_addr          (r3_bist_addr),
+    .bist_value         (r3_bist_value),
+    .bist_last          (r3_bist_last),
     .bist_done          (bist_done[7]),
     .bist_fail          (bist_fail[7]),
     .scan_in            (scan_in[8+7*16 +: 16]),

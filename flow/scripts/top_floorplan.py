@@ -44,14 +44,14 @@ CORE_INSET     = 0.270
 
 PORT_ROWS      = 4        # rows along the south and north edges left to port buffers
 ROW_HALO       = 0.216    # cell rows stop short of the partitions by this much
-STATION_REACH  = 45.0     # a station's region above and below its channel centre
-THROTTLE_INSET = 20.0     # a throttle's region inside its row, from the row's ends
+STATION_REACH  = 35.0     # a station's region above and below its row's middle
+THROTTLE_INSET = 20.0     # a throttle's region starts this far above its row's south end
 SPINE_LANE     = 5.184    # spine width left free on each side for buffers and repair
 
 CENTRE_REACH   = 15.0     # the configuration copy's region above and below the die centre
 
 # The ring station's main-domain copy of the configuration feeds the four
-# throttles and both stations within one cycle, so it sits at the spine centre
+# throttles and the stations of rows 0 and 1 within one cycle, so it sits at the spine centre
 # rather than in the north band with the rest of the ring station.
 CENTRE_CELLS   = ("u_ring.cfg_", "u_ring.ack_q", "u_ring.u_sync_request.")
 
@@ -231,11 +231,11 @@ def unit_regions(plan):
     north = (inner[0], plan.die_height - plan.north + ROW_HEIGHT,
              inner[1], plan.die_height - CORE_INSET - PORT_ROWS * ROW_HEIGHT)
 
-    # Stations centred on their channels, throttles on the rest of the spine beside their row
+    # A station at the middle of its row, the row's throttle below it
     stations = {}
-    for station, below in ((0, 0), (1, 2)):
-        centre = (row_high[below] + row_low[below + 1]) / 2.0
-        stations[station] = (snap(centre - STATION_REACH, ROW_HEIGHT), snap(centre + STATION_REACH, ROW_HEIGHT))
+    for row in range(ROWS):
+        centre = (row_low[row] + row_high[row]) / 2.0
+        stations[row] = (snap(centre - STATION_REACH, ROW_HEIGHT), snap(centre + STATION_REACH, ROW_HEIGHT))
     middle = (row_high[1] + row_low[2]) / 2.0
     centre = (spine[0], snap(middle - CENTRE_REACH, ROW_HEIGHT), spine[1], snap(middle + CENTRE_REACH, ROW_HEIGHT))
 
@@ -246,17 +246,14 @@ def unit_regions(plan):
     regions["u_ring."] = ("north", north)
     for prefix in CENTRE_CELLS:
         regions[prefix] = ("centre", centre)
-    for station, (low, high) in stations.items():
-        regions["u_station_%d." % station] = ("station_%d" % station, (spine[0], low, spine[1], high))
-    for row in range(ROWS):
-        low = snap(row_low[row] + THROTTLE_INSET, ROW_HEIGHT)
-        high = snap(row_high[row] - THROTTLE_INSET, ROW_HEIGHT)
-        station = stations[0] if row < 2 else stations[1]
-        if row % 2 == 0:
-            high = min(high, station[0] - ROW_HEIGHT)
-        else:
-            low = max(low, station[1] + ROW_HEIGHT)
-        regions["u_throttle_%d." % row] = ("throttle_%d" % row, (spine[0], low, spine[1], high))
+    for row, (low, high) in stations.items():
+        regions["u_station_%d." % row] = ("station_%d" % row, (spine[0], low, spine[1], high))
+        throttle_low = snap(row_low[row] + THROTTLE_INSET, ROW_HEIGHT)
+        regions["u_throttle_%d." % row] = ("throttle_%d" % row, (spine[0], throttle_low, spine[1], low - ROW_HEIGHT))
+
+    # The relay toward rows 2 and 3 between row 1's station and the centre
+    relay_high = snap(centre[1] - ROW_HEIGHT, ROW_HEIGHT)
+    regions["u_station_relay."] = ("station_relay", (spine[0], stations[1][1] + ROW_HEIGHT, spine[1], relay_high))
     return regions
 
 
