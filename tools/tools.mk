@@ -172,12 +172,18 @@ eco:
 	$(FLOW) do-6_report do-gds
 	$(HAND_OFF)
 
-# Abstract and timing views, each corner in a session of its own
+# Abstract and timing views, each corner in a session of its own, on the
+# sign-off command's extraction of that corner
 VIEW_CORNERS ?= slow typ fast
+VIEW_SIGNOFF ?= $(PROJECT_ROOT)/build/signoff/$(LEVEL).flat
 abstract:
+	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) --only parasitics \
+	  --out $(VIEW_SIGNOFF) > /dev/null
 	for corner in $(VIEW_CORNERS); do \
+	  spef=$(VIEW_SIGNOFF)/parasitics/$$(case $$corner in slow) echo SS;; typ) echo TT;; fast) echo FF;; esac).spef; \
+	  test -s $$spef || { echo "abstract: no extraction $$spef"; exit 1; }; \
 	  $(FLOW) run RUN_SCRIPT=$(ABSTRACT_TCL) RUN_LOG_NAME_STEM=7_views_$$corner \
-	    CORNERS=$$corner VIEW_OUT=$(OUT) || exit 1; \
+	    CORNERS=$$corner VIEW_OUT=$(OUT) VIEW_SPEF=$$spef || exit 1; \
 	done
 
 # Setup and hold of each mode at both corners on the routed database
