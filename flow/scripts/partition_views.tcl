@@ -20,6 +20,8 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# The parasitics are the sign-off command's extraction of this corner, so
+# that the top is closed on the arrivals that flat timing also reads
 # The view is written without driving cells, because the model would count
 # the clock port's driver into every arc, and with one corner loaded, because
 # the model otherwise takes the slow clock-to-output at every corner.
@@ -27,7 +29,7 @@ set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEW_SPEF)
 
 # ----------------------------------------------------------------------------
 # Views
