@@ -213,7 +213,7 @@ flat-timing: $(TOP_NETLIST) $(PARTITION_NETLIST) $(flat_spefs) \
 	    line=$$(grep -E '^FLAT (PASS|FAIL)' $$log | tail -1); \
 	    if [ $$status -ne 0 ] || ! echo "$$line" | grep -q '^FLAT PASS'; then failed=$$((failed + 1)); fi; \
 	    echo "$${line:-FLAT FAIL $$mode $$corner: no verdict, exit $$status} ($$log)"; \
-	    grep -E ' OVER$$' $$log | sed 's/^/  over budget: /'; \
+	    grep -E ' (OVER|APART)$$' $$log | sed 's/^/  missed: /'; \
 	  done; \
 	done; \
 	sessions=$$(( $(words $(FLAT_CORNERS)) * $(words $(FLAT_MODES)) )); \
