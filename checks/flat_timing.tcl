@@ -284,6 +284,56 @@ foreach level {partition top} {
 }
 
 # ----------------------------------------------------------------------------
+# One clock arrival
+# ----------------------------------------------------------------------------
+
+# The mean register arrival of each partition copy against the mean of the
+# top's own registers, nominal (the derates would scale both), within 5 ps.
+# Runs last, since it drops the derates.
+set arrival_limit 5.0
+if {$propagated && $mode ne "shift"} {
+  unset_timing_derate
+  set sums [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+    if {[string match "fakeregfile*" [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      puts "ERROR no clock arrival at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    set group [expr {[regexp {^(u_partition_[0-7])/} [get_full_name $pin] -> copy] ? $copy : "top"}]
+    dict lappend sums $group $arrival
+  }
+  proc mean_of {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  if {![dict exists $sums top]} {
+    puts "ERROR no top registers on clk"
+    incr failures
+  } else {
+    set top_mean [mean_of [dict get $sums top]]
+    puts ""
+    puts [format "Clock arrivals (%s, %s, nominal): top registers %.1f ps" $mode $corner $top_mean]
+    for {set p 0} {$p < 8} {incr p} {
+      if {![dict exists $sums u_partition_$p]} {
+        puts "ERROR no registers in u_partition_$p"
+        incr failures
+        continue
+      }
+      set offset [expr {[mean_of [dict get $sums u_partition_$p]] - $top_mean}]
+      set met [expr {abs($offset) <= $arrival_limit}]
+      if {!$met} {
+        incr failures
+      }
+      puts [format "  u_partition_%d %+6.1f ps  %s" $p $offset [expr {$met ? "within" : "APART"}]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
