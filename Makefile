@@ -101,19 +101,32 @@ equivalence: route
 # ----------------------------------------------------------------------------
 
 # Per level: stream, abstract, timing views and sign-off's parasitics at three
-# corners, netlist, and the mode constraints with the files that they source.
-# The sign-off command's SDC helper, which the constraints source by its
-# installed path, is listed with its checksum in dependencies.txt and not
-# copied. The check that reads the views back must then fail on a copy of the
-# partition whose LEF lacks one pin.
+# corners, netlist, and the mode constraints in two sets. The sign-off set is
+# the project's files as sign-off reads them. The sign-off command's SDC
+# helper, which they source by its installed path, is listed with its checksum
+# in dependencies.txt and not copied. The stand-alone set holds one file a
+# mode, written out by the timer with the helper's values resolved, so it
+# needs no other file. The check that reads the hand-off back must then fail
+# on a copy of the partition whose LEF lacks one pin, whose functional
+# stand-alone file sources the helper and whose shift file lacks its clock.
 HANDOFF              ?= $(BUILD)/handoff
 HANDOFF_VIEWS        ?= $(abspath $(BUILD))/$(TOP)/views
 HANDOFF_CORNERS       = SS TT FF
+HANDOFF_MODES         = func shift mbist
 HANDOFF_EXTRACTION   ?= $(BUILD)/signoff/handoff
 HANDOFF_PYTHON       ?= $(or $(PYTHON_EXE),$(PYTHON))
+HANDOFF_KIT          ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+HANDOFF_LOGS         ?= $(HANDOFF).logs
 HANDOFF_CHECK         = $(HANDOFF_PYTHON) checks/handoff_check.py --partition $(PARTITION) --top $(TOP) \
-                          --allow-empty 'fakeregfile_.*' --jobs $(JOBS)
+                          --allow-empty 'fakeregfile_.*' --jobs $(JOBS) --platform $(HANDOFF_KIT) \
+                          --openroad $(HANDOFF_TIMER)
 HANDOFF_BAD_PIN      ?= scan_en
+HANDOFF_BAD_SOURCE   ?= /opt/signoff/sdc.tcl
+
+# The stand-alone constraints are written and read back by the timer that
+# sign-off reads them with, because the router's timer chose other reference
+# registers for the budgets and names the router in the files that it writes
+HANDOFF_TIMER        ?= openroad
 
 # Built from a routed top, which a clean checkout first makes
 $(BUILD)/$(TOP)/out/final.def:
@@ -135,25 +148,38 @@ handoff: | $(BUILD)/$(TOP)/out/final.def
 	  done; \
 	  cp $$(ls constraints/$${level}_*.sdc | grep -v _flow.sdc) $$dest/ || exit 1; \
 	done
+	mkdir -p $(HANDOFF_LOGS)
+	for level in $(PARTITION) $(TOP); do for mode in $(HANDOFF_MODES); do echo $$level $$mode; done; done | \
+	  xargs -n 2 -P $(JOBS) sh -c 'level=$$0 mode=$$1 log=$(HANDOFF_LOGS)/$$0_$$1.write.log; \
+	    HANDOFF=$(abspath $(HANDOFF)) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_PARTITION=$(PARTITION) \
+	    HANDOFF_KIT=$(HANDOFF_KIT) $(HANDOFF_TIMER) -no_init -threads 1 -exit flow/scripts/write_standalone_sdc.tcl \
+	      > $$log 2>&1 || { tail -20 $$log; echo "handoff: no stand-alone constraints for $$level $$mode"; exit 1; }'
+	grep -h '^REFERENCE' $(HANDOFF_LOGS)/*.write.log
 	cd $(HANDOFF) && for file in $$(grep -h '^ *source /' */*.sdc | awk '{print $$2}' | sort -u); do \
 	  test -s $$file || { echo "handoff: $$file is missing"; exit 1; }; \
 	  printf '%s %s %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done > dependencies.txt
 	@cd $(HANDOFF) && for file in dependencies.txt $(PARTITION)/* $(TOP)/*; do \
-	  printf '%-40s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	  printf '%-56s %12s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	done | tee manifest.txt
 	$(HANDOFF_CHECK) $(HANDOFF)
-	bad=$$(mktemp -d) && trap 'rm -rf $$bad' EXIT && mkdir $$bad/$(PARTITION) && \
-	  ln -s $(abspath $(HANDOFF))/$(PARTITION)/* $$bad/$(PARTITION)/ && \
+	bad=$$(mktemp -d) && trap 'rm -rf $$bad' EXIT && good=$(HANDOFF)/$(PARTITION) && copy=$$bad/$(PARTITION) && \
+	  mkdir $$copy && ln -s $(abspath $(HANDOFF))/$(PARTITION)/* $$copy/ && \
 	  ln -s $(abspath $(HANDOFF))/manifest.txt $(abspath $(HANDOFF))/dependencies.txt $$bad/ && \
-	  rm $$bad/$(PARTITION)/$(PARTITION).lef && \
+	  rm $$copy/$(PARTITION).lef $$copy/$(PARTITION)_func.standalone.sdc $$copy/$(PARTITION)_shift.standalone.sdc && \
 	  awk -v pin='$(HANDOFF_BAD_PIN)' '$$1 == "PIN" && $$2 == pin {skip = 1} !skip {print} $$1 == "END" && $$2 == pin {skip = 0}' \
-	    $(HANDOFF)/$(PARTITION)/$(PARTITION).lef > $$bad/$(PARTITION)/$(PARTITION).lef && \
+	    $$good/$(PARTITION).lef > $$copy/$(PARTITION).lef && \
+	  sed '1i source $(HANDOFF_BAD_SOURCE)' $$good/$(PARTITION)_func.standalone.sdc > $$copy/$(PARTITION)_func.standalone.sdc && \
+	  grep -v '^create_clock' $$good/$(PARTITION)_shift.standalone.sdc > $$copy/$(PARTITION)_shift.standalone.sdc && \
 	  if $(HANDOFF_CHECK) $$bad --only $(PARTITION) --logs $$bad/logs > $$bad/check.log 2>&1; then \
-	    echo "handoff: the check passed a LEF without pin $(HANDOFF_BAD_PIN)"; exit 1; \
+	    echo "handoff: the check passed a partition with a bad LEF and bad stand-alone constraints"; exit 1; \
 	  fi && \
-	  grep -F 'LEF lacks pin $(HANDOFF_BAD_PIN) ' $$bad/check.log || \
-	    { tail -20 $$bad/check.log; echo "handoff: the check missed pin $(HANDOFF_BAD_PIN) of the LEF"; exit 1; }
+	  for expected in 'LEF lacks pin $(HANDOFF_BAD_PIN) ' \
+	                  '$(PARTITION)_func.standalone.sdc line 1 sources $(HANDOFF_BAD_SOURCE)' \
+	                  '$(PARTITION)_shift.standalone.sdc lacks clock '; do \
+	    grep -F "$$expected" $$bad/check.log || \
+	      { tail -20 $$bad/check.log; echo "handoff: the check missed: $$expected"; exit 1; }; \
+	  done
 
 # ----------------------------------------------------------------------------
 # Continuous integration

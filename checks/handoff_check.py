@@ -4,12 +4,14 @@
 # Hand-off views read back into the timer and viewer
 # ============================================================================
 """Read the hand-off of both levels back as chip integration would, and fail
-on a missing file, corner, cell or pin.
+on a missing file, corner, cell or pin, or on stand-alone constraints that
+differ from the sign-off set.
 
     python3 checks/handoff_check.py build/handoff [--only stash_partition]
 """
 
 import argparse
+import collections
 import concurrent.futures
 import hashlib
 import os
@@ -39,6 +41,9 @@ RESERVED_PITCH = 8.64
 GRID = 0.001
 
 LOAD_SCRIPT = Path(__file__).resolve().parent / "handoff_load.tcl"
+
+# Procedures of the sign-off command's SDC helper
+HELPER_PROCS = ("at_mean_arrival", "mean_clock_arrival")
 
 
 class Check:
@@ -84,7 +89,12 @@ def level_files(level):
     return ([f"{level}.gds", f"{level}.lef", f"{level}.v"]
             + [f"{level}_{corner}.lib" for corner in CORNERS]
             + [f"{level}_{corner}.spef" for corner in CORNERS]
-            + [f"{level}_{mode}.sdc" for mode in MODES])
+            + [f"{level}_{mode}.sdc" for mode in MODES]
+            + [standalone(level, mode) for mode in MODES])
+
+
+def standalone(level, mode):
+    return f"{level}_{mode}.standalone.sdc"
 
 
 def sourced(check, level, folder, name, dependencies, seen):
@@ -110,6 +120,19 @@ def sourced(check, level, folder, name, dependencies, seen):
                 check.fail(level, f"{name} line {number} sources {text}, which the dependency list lacks")
         else:
             check.fail(level, f"{name} line {number}: unparsed source command: {line.strip()}")
+
+
+def self_contained(check, level, path):
+    """A stand-alone constraint file neither sources a file nor calls the helper."""
+    if not path.is_file():
+        return
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = re.findall(r"[\w:]+", line.split("#", 1)[0])
+        if words[:1] == ["source"]:
+            check.fail(level, f"{path.name} line {number} sources {' '.join(line.split()[1:])}")
+        for name in HELPER_PROCS:
+            if name in words or f"::{name}" in words:
+                check.fail(level, f"{path.name} line {number} calls {name} of the sign-off command's helper")
 
 
 def check_files(check, handoff, levels):
@@ -143,6 +166,8 @@ def check_files(check, handoff, levels):
         for mode in MODES:
             sourced(check, level, handoff / level, f"{level}_{mode}.sdc", dependencies, seen)
         print(f"HANDOFF constraints {level}: {', '.join(sorted(seen))}", flush=True)
+        for mode in MODES:
+            self_contained(check, level, handoff / level / standalone(level, mode))
 
     # Manifest: every delivered file, its size and checksum
     path = handoff / "manifest.txt"
@@ -247,13 +272,98 @@ def run_timer(check, args, levels, handoff):
                 check.fail(level, f"kit file {path} is missing")
             if missing:
                 continue
-            for session in ("views",) + MODES:
-                jobs.append((level, pool.submit(run_session, args, level, session,
-                                                dict(environment, HANDOFF_SESSION=session))))
+            jobs.append((level, pool.submit(run_session, args, level, "views",
+                                            dict(environment, HANDOFF_SESSION="views"))))
+            for mode in MODES:
+                for session, name, alone in ((mode, f"{level}_{mode}.sdc", "0"),
+                                             (f"{mode}.standalone", standalone(level, mode), "1")):
+                    rewritten = args.logs / f"{level}_{session}.sdc"
+                    rewritten.unlink(missing_ok=True)
+                    jobs.append((level, pool.submit(run_session, args, level, session,
+                                                    dict(environment, HANDOFF_SESSION=session, HANDOFF_SDC=name,
+                                                         HANDOFF_STANDALONE=alone,
+                                                         HANDOFF_SDC_OUT=str(rewritten)))))
         for level, job in jobs:
             session, status, log = job.result()
             results.setdefault(level, {})[session] = parse_session(check, level, session, status, log)
     return results
+
+
+# ----------------------------------------------------------------------------
+# Stand-alone constraints
+# ----------------------------------------------------------------------------
+
+def commands(path):
+    """The commands of a file that the timer wrote, continuation lines joined."""
+    text = re.sub(r"\\\n\s*", " ", path.read_text())
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+
+
+def summary(lines):
+    """Clock periods, and the input and output delays on each clock."""
+    clocks = {}
+    delays = collections.Counter()
+    for line in lines:
+        words = line.split()
+        if words[0] == "create_clock":
+            name = re.search(r"-name (\S+)", line)
+            period = re.search(r"-period (\S+)", line)
+            clocks[name.group(1) if name else "?"] = float(period.group(1)) if period else None
+        elif words[0] in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock \[get_clocks \{(\S+)\}\]", line)
+            kind = "input" if words[0] == "set_input_delay" else "output"
+            delays[kind, clock.group(1) if clock else "none"] += 1
+    return clocks, delays
+
+
+def differences(lines, reference, name):
+    """Lines of one file and not the other, in order and as many times as written."""
+    extra = collections.Counter(lines) - collections.Counter(reference)
+    lacking = collections.Counter(reference) - collections.Counter(lines)
+    if not extra and not lacking:
+        return None
+    first = next(iter(lacking or extra))
+    return (f"{sum(lacking.values())} lines of {name} missing and {sum(extra.values())} others, "
+            f"first {'missing' if lacking else 'other'}: {first[:160]}")
+
+
+def check_standalone(check, args, level):
+    """Each stand-alone file against the sign-off set as the timer read it, and read back alone."""
+    for mode in MODES:
+        path = args.handoff / level / standalone(level, mode)
+        signoff = args.logs / f"{level}_{mode}.sdc"
+        again = args.logs / f"{level}_{mode}.standalone.sdc"
+        if not path.is_file():
+            continue
+        if not signoff.is_file():
+            check.fail(level, f"{path.name} not compared, as the {mode} session wrote no constraints")
+            continue
+        lines, reference = commands(path), commands(signoff)
+        clocks, delays = summary(lines)
+        expected_clocks, expected_delays = summary(reference)
+        for clock, period in sorted(expected_clocks.items()):
+            if clock not in clocks:
+                check.fail(level, f"{path.name} lacks clock {clock} (period {period} in the sign-off set)")
+            elif clocks[clock] != period:
+                check.fail(level, f"{path.name} gives clock {clock} period {clocks[clock]}, the sign-off set {period}")
+        for clock in sorted(set(clocks) - set(expected_clocks)):
+            check.fail(level, f"{path.name} has clock {clock}, which the sign-off set lacks")
+        for key in sorted(set(delays) | set(expected_delays)):
+            if delays[key] != expected_delays[key]:
+                check.fail(level, f"{path.name} has {delays[key]} {key[0]} delays on {key[1]}, "
+                                  f"the sign-off set {expected_delays[key]}")
+        difference = differences(lines, reference, "the sign-off set")
+        if difference:
+            check.fail(level, f"{path.name} differs from the sign-off set as read: {difference}")
+        if not again.is_file():
+            check.fail(level, f"{path.name} was not read back alone")
+        else:
+            difference = differences(commands(again), lines, "the file")
+            if difference:
+                check.fail(level, f"{path.name} read back alone differs from itself: {difference}")
+        periods = ", ".join(f"{clock} {period}" for clock, period in sorted(clocks.items())) or "none"
+        counts = ", ".join(f"{count} {kind} on {clock}" for (kind, clock), count in sorted(delays.items()))
+        print(f"HANDOFF stand-alone {level} {mode}: clocks {periods}; {counts or 'no delays'}", flush=True)
 
 
 # ----------------------------------------------------------------------------
@@ -436,6 +546,7 @@ def main():
     check_files(check, args.handoff, levels)
     sessions = run_timer(check, args, levels, args.handoff)
     for level in levels:
+        check_standalone(check, args, level)
         pins = check_pins(check, args, level, sessions.get(level, {}))
         blocks = {}
         for mode in MODES:
@@ -446,7 +557,8 @@ def main():
     if check.failures:
         print(f"HANDOFF FAIL: {len(check.failures)} problems in {', '.join(levels)}")
         return 1
-    print(f"HANDOFF PASS: {', '.join(levels)} read back at {', '.join(CORNERS)} in {', '.join(MODES)}")
+    print(f"HANDOFF PASS: {', '.join(levels)} read back at {', '.join(CORNERS)} in {', '.join(MODES)}, "
+          f"with stand-alone constraints")
     return 0
 
 

@@ -7,6 +7,7 @@ set level   $::env(HANDOFF_LEVEL)
 set folder  $::env(HANDOFF_FOLDER)
 set corners $::env(HANDOFF_CORNERS)
 set session $::env(HANDOFF_SESSION)
+set standalone [expr {[info exists ::env(HANDOFF_STANDALONE)] && $::env(HANDOFF_STANDALONE)}]
 
 proc say {args} {
   puts "HANDOFF [join $args]"
@@ -147,8 +148,11 @@ if {[catch {
 
     # A driver whose net has no load (an unused input port, a spare tie
     # cell) is left out of the extraction, so only loaded nets must be annotated.
-    foreach corner $corners {
-      read_spef -name $corner -corner $corner $folder/${level}_$corner.spef
+    # The parasitics are read without -name, which would keep them apart from
+    # the corner's timing. The stand-alone constraints are read without them.
+    set annotated [expr {$standalone ? {} : $corners}]
+    foreach corner $annotated {
+      read_spef -corner $corner $folder/${level}_$corner.spef
       with_output_to_variable text [list report_parasitic_annotation -name $corner -report_unannotated]
       set drivers 0
       set loaded 0
@@ -175,10 +179,23 @@ if {[catch {
     # Constraints of the mode
     # --------------------------------------------------------------------------
 
-    # Read on the routed layout, as sign-off reads them, so that the budgets
-    # take their reference register from the propagated clocks
-    set ::clock_tree_built 1
-    read_sdc $folder/${level}_$session.sdc
+    # The sign-off set is read on the routed layout, as sign-off reads it, so
+    # that the budgets take their reference register from the propagated
+    # clocks. The stand-alone set must read without the sign-off command's
+    # helper, so any file that it sources stops the session.
+    if {$standalone} {
+      rename source ::handoff_source
+      proc source {args} {
+        error "[lindex $args end] sourced by a stand-alone constraint file"
+      }
+      read_sdc $folder/$::env(HANDOFF_SDC)
+      rename source {}
+      rename ::handoff_source source
+    } else {
+      set ::clock_tree_built 1
+      read_sdc $folder/$::env(HANDOFF_SDC)
+    }
+    write_sdc -no_timestamp -digits 4 $::env(HANDOFF_SDC_OUT)
     say SDC $session clocks [llength [all_clocks]]
   }
 } message]} {
