@@ -81,7 +81,8 @@ bist_write    in   1      write (1) or read and compare (0)
 bist_addr     in   6      row address
 bist_value    in   1      background bit
 bist_last     in   1      last command of the March
-bist_done     out  1      the engine has finished
+bist_done     out  1      the engine has finished, held until its next
+                          command
 bist_fail     out  1      sticky compare fail
 scan_in       in   16     chain inputs
 scan_out      out  16     chain outputs
@@ -116,9 +117,12 @@ for all slices until a row is freed.
 
 A line leaves on its slice port as two beats on consecutive cycles, beat 0
 (low half, slice_last 0) and then beat 1 (high half, slice_last 1). slice_tag,
-slice_addr, slice_alloc and slice_way_mask are the same on both beats. Lines on
-one port are not interleaved, and a port carries at most one line every two
-cycles. The port has no ready signal, and the slice must take each beat.
+slice_addr, slice_alloc and slice_way_mask are the same on both beats. Outside
+a main reset these fields change only with beat 0 of a line and hold between
+lines, and a main reset sets slice_alloc, slice_tag and slice_way_mask to 0.
+Lines on one port are not interleaved, and a port carries at most one line
+every two cycles. The port has no ready signal, and the slice must take each
+beat.
 
 The line at the head of a slice queue issues when both its beats are in the
 partition, no outstanding line has its address, a tracker entry is free, and the

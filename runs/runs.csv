@@ -64,3 +64,4 @@ r01,2026-12-22,4a00842,both,release,0.0,0.0,1.2,0,0,,,"make -j2 signoff JOBS=6 S
 r01rel,2026-12-22,4a00842,both,release bars,0.0,0.0,1.2,0,0,,,"signoff run --release on the layouts of r01, each level a whole run at -j 4: partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, levels and record included)"
 ci02,2026-12-22,429e53b,both,ci,0.0,0.0,14.9,0,0,,,".ci/run from a fresh clone with an empty HOME: pass in 1,895 s beside the top's release-bar run; routed layouts judged for parasitics, slack and routing only"
 c12,2026-12-23,4a00842,both,flat breakdown,,,,,,,,"delay terms of the worst boundary path of each port group, flat on sign-off extraction of r01 layouts: spine inputs spend 188 to 288 ps (SS) in repeater chains of one station register over four partitions; slice outputs and credit inputs 75.9 and 52.5 ps in hold cells; rows arrive -32.8 to +2.1 ps (SS) and -41.0 to +12.3 ps (FF) from the top registers"
+m01,2026-12-23,uncommitted,both,bench and mutants,,,,,,,,"tests for the six surviving mutants of r01: three caught (field hold on slice ports, March row order, partition bench for bist_done), three argued equivalent; --only bench,mutants: partition 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20"

@@ -60,11 +60,16 @@ package stash_bench_pkg;
   localparam int CONFIG_SETTLE = 200;
 
   // Register file macros, four for data and one for addresses per slice
-  localparam int MACROS = SB_PARTITIONS * SB_PART_SLICES * 5;
+  localparam int MACROS      = SB_PARTITIONS * SB_PART_SLICES * 5;
+  localparam int PAIR_MACROS = 2 * SB_PART_SLICES * 5;
 
   // March C- reads and writes every row five times
   localparam int MARCH_ROW_READS  = 5;
   localparam int MARCH_ROW_WRITES = 5;
+
+  // Rows written by the first element when its order is checked, counted
+  // from the first macro write of the March
+  localparam int MARCH_ORDER_ROWS = 24;
 
   // Macro activity windows: settling after the last access, an idle
   // stretch, scan shift, and a March cut short by shift

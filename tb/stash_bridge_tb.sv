@@ -229,6 +229,12 @@ module stash_bridge_tb;
 
   // Issue timing
   int                   last_first_beat   [SLICES];
+
+  // Line fields on the pins at the last cycle
+  logic                 held_alloc        [SLICES];
+  logic [WAY_BITS-1:0]  held_way          [SLICES];
+  logic [TAG_BITS-1:0]  held_tag          [SLICES];
+  logic [ADDR_BITS-1:0] held_addr         [SLICES];
   bit                   line_due          [SLICES];
   logic [ADDR_BITS-1:0] line_due_addr     [SLICES];
   int                   issue_checks;
@@ -686,8 +692,36 @@ module stash_bridge_tb;
       measure_to_cycle = cycle;
   endfunction
 
+  // The line fields change only with beat 0 on the pins. A main reset
+  // clears alloc, way mask and tag, and can load the address of a line
+  // whose beat 0 it cut off in the output stage.
+  function automatic void check_fields_held(int s);
+    logic                 alloc;
+    logic [WAY_BITS-1:0]  way;
+    logic [TAG_BITS-1:0]  tag;
+    logic [ADDR_BITS-1:0] addr;
+    bit                   cleared;
+    alloc = slice_alloc[s];
+    way   = slice_way_mask[WAY_BITS*s +: WAY_BITS];
+    tag   = slice_tag[TAG_BITS*s +: TAG_BITS];
+    addr  = slice_addr[ADDR_BITS*s +: ADDR_BITS];
+    if (checks_armed && !(slice_valid[s] === 1'b1 && slice_last[s] === 1'b0)) begin
+      cleared = in_reset_window && alloc === 1'b0 && way === '0 && tag === '0;
+      if (!cleared && (alloc !== held_alloc[s] || way !== held_way[s] || tag !== held_tag[s]))
+        report_error($sformatf("slice %0d: line fields changed without beat 0 (alloc %0d way mask %h tag %0d, held %0d %h %0d)",
+                               s, alloc, way, tag, held_alloc[s], held_way[s], held_tag[s]));
+      if (!in_reset_window && addr !== held_addr[s])
+        report_error($sformatf("slice %0d: slice_addr changed to %h without beat 0, held %h", s, addr, held_addr[s]));
+    end
+    held_alloc[s] = alloc;
+    held_way[s]   = way;
+    held_tag[s]   = tag;
+    held_addr[s]  = addr;
+  endfunction
+
   function automatic void check_slice_ports();
     for (int s = 0; s < SLICES; s++) begin
+      check_fields_held(s);
       if (slice_valid[s] === 1'b1 && checks_armed) begin
         if (mbist_cycles >= 2)
           report_error($sformatf("slice %0d: slice_valid in mbist mode", s));
@@ -1414,6 +1448,45 @@ module stash_bridge_tb;
     else
       $display("March: every row of the %0d macros read %0d and written %0d times",
                MACROS, MARCH_ROW_READS, MARCH_ROW_WRITES);
+  endfunction
+
+  // Part way through the first element, up(w0), the pair under test has
+  // written rows 0 up to some row of each macro, and no other macro is written
+  function automatic void check_march_order();
+    int    index;
+    int    written;
+    int    started;
+    int    wrong;
+    string first;
+    if (!macros_reporting())
+      return;
+    started = 0;
+    wrong   = 0;
+    foreach (macro_activity_pkg::macro_path[i]) begin
+      written = 0;
+      for (int row = 0; row < macro_activity_pkg::macro_rows[i]; row++) begin
+        index = i * macro_activity_pkg::MAX_ROWS + row;
+        if (row == written && macro_activity_pkg::row_writes[index] == 1 &&
+            macro_activity_pkg::row_reads[index] == 0) begin
+          written++;
+        end else if (macro_activity_pkg::row_writes[index] != 0 || macro_activity_pkg::row_reads[index] != 0) begin
+          if (wrong == 0)
+            first = $sformatf("%s row %0d with %0d reads and %0d writes after rows 0 to %0d",
+                              macro_activity_pkg::macro_path[i], row, macro_activity_pkg::row_reads[index],
+                              macro_activity_pkg::row_writes[index], written - 1);
+          wrong++;
+        end
+      end
+      if (written > 0)
+        started++;
+    end
+    if (wrong > 0)
+      report_error($sformatf("March up(w0): %0d macro rows out of ascending order, first %s", wrong, first));
+    else if (started != PAIR_MACROS)
+      report_error($sformatf("March up(w0): %0d macros written, not the %0d of one partition pair",
+                             started, PAIR_MACROS));
+    else
+      $display("March up(w0): %0d macros written in ascending row order", started);
   endfunction
 
   // ==========================================================================
@@ -2307,6 +2380,10 @@ module stash_bridge_tb;
     // The start pin stays high until the end, as only its rise starts the March
     #0.2;
     mbist_start = 1'b1;
+    for (int waited = 0; macro_accesses() == 0 && waited < MARCH_LIMIT; waited++)
+      @(main_rise);
+    wait_cycles(MARCH_ORDER_ROWS);
+    check_march_order();
     for (int waited = 0; !mbist_done_seen && waited < MARCH_LIMIT; waited++)
       @(main_rise);
     mbist_start = 1'b0;
@@ -2469,6 +2546,10 @@ module stash_bridge_tb;
       credit_hold[s]             = 1'b0;
       stall_until[s]             = 0;
       last_first_beat[s]         = -1000;
+      held_alloc[s]              = 1'b0;
+      held_way[s]                = '0;
+      held_tag[s]                = '0;
+      held_addr[s]               = '0;
       line_due[s]                = 1'b0;
       line_due_addr[s]           = '0;
       slice_lines[s]             = 0;
