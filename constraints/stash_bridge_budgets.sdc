@@ -60,8 +60,10 @@ set_output_delay {*}$ring_clock -min 0    $ring_outputs
 # ----------------------------------------------------------------------------
 
 # Each reaches a two-flop synchronizer in the domain given here, and is
-# bounded in the crossings file
-set_input_delay  {*}$main_clock -max 0 [get_ports {rst_n mbist_start}]
-set_input_delay  {*}$main_clock -min 0 [get_ports {rst_n mbist_start}]
-set_input_delay  {*}$ring_clock -max 0 [get_ports ring_rst_n]
-set_input_delay  {*}$ring_clock -min 0 [get_ports ring_rst_n]
+# bounded in the crossings file. No register launches them, so their delay
+# counts from the clock's edge at the pin and not from the registers' mean
+# arrival, and the bound covers the wire from the pin alone.
+set_input_delay  -clock clk      -max 0 [get_ports {rst_n mbist_start}]
+set_input_delay  -clock clk      -min 0 [get_ports {rst_n mbist_start}]
+set_input_delay  -clock ring_clk -max 0 [get_ports ring_rst_n]
+set_input_delay  -clock ring_clk -min 0 [get_ports ring_rst_n]

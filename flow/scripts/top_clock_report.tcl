@@ -139,7 +139,7 @@ proc partition_arrival {iterm {side min}} {
 proc offset {pins} {
   set fast [expr {[mean [lmap iterm $pins {partition_arrival $iterm min}]] - [register_mean min]}]
   set slow [expr {[mean [lmap iterm $pins {partition_arrival $iterm max}]] - [register_mean max]}]
-  return [list [expr {($fast + $slow) / 2.0 + $::env(PARTITION_CLOCK_LEAD)}] $fast $slow]
+  return [list [expr {($fast + $slow) / 2.0}] $fast $slow]
 }
 
 # Ring registers against main registers, mean of both corners
@@ -151,6 +151,17 @@ proc ring_offset {} {
     lappend offsets [expr {[mean [arrivals $ring arrival_${side}_rise]] - [mean [arrivals $main arrival_${side}_rise]]}]
   }
   return [mean $offsets]
+}
+
+# Where the register tree's delay chain starts: its driver on the trunk, or
+# the clock multiplexer in a layout without one
+proc register_chain_root {block clock_mux} {
+  foreach inst [$block getInsts] {
+    if {[string match register_clock_row* [$inst getName]]} {
+      return $inst
+    }
+  }
+  return [$block findInst $clock_mux]
 }
 
 # Last cell and loads of a delay chain

@@ -10,17 +10,20 @@ set block [ord::get_db_block]
 set clock_mux   u_clock_mux_main.u_select
 set ring_mux    u_clock_mux_ring.u_select
 set trunk_cell  BUFx16f_ASAP7_75t_L
+set spoke_cell  BUFx16f_ASAP7_75t_L
 set row_cell    BUFx12f_ASAP7_75t_L
 set tree_delay  BUFx2_ASAP7_75t_SL
-set row_delay   BUFx2_ASAP7_75t_R
+set row_delay   BUFx12f_ASAP7_75t_SL
 set trunk_step  150.0
 set most_delays 30
 
 # A partition's own insertion shrinks less from the slow corner to the fast
 # one than the register tree does, so each row is balanced on the mean of
-# its offsets at both corners, a lead ahead of the registers for the outer
-# outputs. Delay cells ahead of the register tree are SLVT and those ahead
-# of a row RVT, whose fast-corner share is smaller, which narrows the gap.
+# its offsets at both corners. The top's register tree spans the die, so
+# its delay scales less between the corners than a partition's own tree:
+# the rows' delay cells are the SLVT BUFx12f, whose delay scales least
+# (1.5 times from FF to SS). The routed top is balanced at each corner on
+# the sign-off extraction (top_eco.tcl, step clock).
 #
 # Delays are nominal while balancing, and test_mode, which reaches every
 # clock pin as data through the multiplexer, is held low.
@@ -68,23 +71,58 @@ set spine_x [microns [mean [lmap iterm [concat {*}[dict values $rows]] {lindex [
 # Trunk up the spine
 # ----------------------------------------------------------------------------
 
-# Trunk buffers from the multiplexer to the last row, evenly spaced
-set first  [expr {[microns $mux_y] + 2.0}]
-set last   [lindex $row_drivers end 0]
-set count  [expr {int(ceil(($last - $first) / $trunk_step))}]
-set points {}
-for {set index 0} {$index < $count} {incr index} {
-  lappend points [expr {$first + $index * ($last - $first) / $count}]
+# Every row is reached over the same wire and cells, so that the rows keep
+# one arrival at every corner: a trunk from the multiplexer to the spine's
+# middle between rows 1 and 2, a branch down and one up, each to the middle
+# of its row pair, and a spoke from there to each row driver
+set rows_y [lsort -real [lmap row $row_drivers {lindex $row 0}]]
+if {[llength $rows_y] != 4} {
+  error "top_cts: [llength $rows_y] partition rows, four expected"
+}
+set tap_y [expr {([lindex $rows_y 1] + [lindex $rows_y 2]) / 2.0}]
+set pair_y [list [expr {([lindex $rows_y 0] + [lindex $rows_y 1]) / 2.0}] \
+                 [expr {([lindex $rows_y 2] + [lindex $rows_y 3]) / 2.0}]]
+
+set spokes [dict create]
+foreach row $row_drivers {
+  lassign $row row_y driver
+  set pair [expr {$row_y < $tap_y ? 0 : 1}]
+  set name [$driver getName]
+  insert_buffer -buffer_cell $spoke_cell -load_pins [get_pins $name/A] -location [list $spine_x [lindex $pair_y $pair]] \
+    -buffer_name partition_clock_spoke -net_name partition_clock_spoke_net
+  dict lappend spokes $pair "[[net_driver [[[$block findInst $name] findITerm A] getNet]] getInst]"
 }
 
+# The top's own register tree hangs on an arm of the same length: a branch
+# from the middle down to the lower pair, a spoke and a driver at row 0's
+# height, so that the top's registers and the partitions share the trunk's
+# wire and cells, and only the trees below the row drivers differ
+set register_pins [lmap iterm $tree_pins {pin_name $iterm}]
+insert_buffer -buffer_cell $row_cell -load_pins [get_pins $register_pins] -location [list $spine_x [lindex $rows_y 0]] \
+  -buffer_name register_clock_row -net_name register_clock_row_net
+set register_row [[net_driver [[lindex $tree_pins 0] getNet]] getInst]
+insert_buffer -buffer_cell $spoke_cell -load_pins [get_pins "[$register_row getName]/A"] \
+  -location [list $spine_x [lindex $pair_y 0]] -buffer_name partition_clock_spoke -net_name partition_clock_spoke_net
+dict set spokes register [list [[net_driver [[$register_row findITerm A] getNet]] getInst]]
+
+set branch_pins {}
+foreach pair {0 1 register} {
+  set loads [lmap inst [dict get $spokes $pair] {string cat [$inst getName] /A}]
+  insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $loads] -location [list $spine_x $tap_y] \
+    -buffer_name partition_clock_branch -net_name partition_clock_branch_net
+  lappend branch_pins "[[net_driver [[[lindex [dict get $spokes $pair] 0] findITerm A] getNet]] getInst]"
+}
+set branch_pins [lmap inst $branch_pins {string cat [$inst getName] /A}]
+
+# Trunk buffers from the multiplexer to the spine's middle, evenly spaced
+set first  [expr {[microns $mux_y] + 2.0}]
+set count  [expr {int(ceil(($tap_y - $first) / $trunk_step))}]
+set points {}
+for {set index 0} {$index < $count} {incr index} {
+  lappend points [expr {$first + $index * ($tap_y - $first) / $count}]
+}
 foreach point $points {
-  set loads {}
-  foreach row $row_drivers {
-    if {[lindex $row 0] > $point} {
-      lappend loads "[[lindex $row 1] getName]/A"
-    }
-  }
-  insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $loads] -location [list $spine_x $point] \
+  insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $branch_pins] -location [list $spine_x $point] \
     -buffer_name partition_clock_trunk -net_name partition_clock_trunk_net
 }
 
@@ -92,19 +130,20 @@ foreach point $points {
 # resistance; top_cts_pre.tcl keeps the upper clock nets on M6 and M7
 create_ndr -name partition_clock_trunk -width {M7 0.16} -spacing {M7 0.072}
 foreach inst [$block getInsts] {
-  if {[string match partition_clock_trunk* [$inst getName]]} {
+  if {[regexp {^partition_clock_(trunk|branch|spoke)} [$inst getName]]} {
     assign_ndr -ndr partition_clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   }
 }
-puts "Partition clock trunk: [llength $points] buffers, [llength $row_drivers] row drivers"
+puts "Partition clock trunk: [llength $points] buffers, 3 branches, [llength [concat {*}[dict values $spokes]]] spokes,\
+  [llength $row_drivers] row drivers and the register tree's driver"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
-# Register tree delay for the latest row
-set mux_location [list [microns $mux_x] [expr {[microns $mux_y] + 2.0}]]
+# Register tree delay for the latest row, behind the register tree's driver
+set mux_location [list $spine_x [lindex $rows_y 0]]
 set step 8.0
 for {set added 0} {$added < $most_delays} {incr added} {
   set latest [tcl::mathfunc::max {*}[lmap row $row_drivers {lindex [offset [lindex $row 2]] 0}]]

@@ -95,6 +95,7 @@ proc slack_summary {label} {
 # Mode constraints; the final report is made under the functional ones
 switch -glob $step {
   trim    { set sdc $::env(PROJECT_ROOT)/constraints/stash_bridge_func.sdc }
+  clock   { set sdc $::env(PROJECT_ROOT)/constraints/stash_bridge_func.sdc }
   fill    { set sdc $::env(PROJECT_ROOT)/constraints/stash_bridge_func.sdc }
   default { set sdc $::env(PROJECT_ROOT)/constraints/stash_bridge_$name.sdc }
 }
@@ -138,19 +139,26 @@ proc trim {} {
 
   # Delay of one cell
   set delays {}
-  foreach inst [get_cells register_clock_delay*] {
+  foreach inst [get_cells -quiet {register_clock_delay* partition_clock_delay* ring_clock_delay*}] {
+    if {[get_property [get_lib_cells -of_objects $inst] name] ne $delay_cell} {
+      continue
+    }
     set inst_name [get_full_name $inst]
     foreach side {min max} {
       lappend delays [expr {[get_property [get_pins $inst_name/Y] arrival_${side}_rise] -
                             [get_property [get_pins $inst_name/A] arrival_${side}_rise]}]
     }
   }
+  # With no such cell in any chain, the figure of run t25's chains
+  if {![llength $delays]} {
+    lappend delays 18.2
+  }
   set tree_step [mean $delays]
   set row_step  $tree_step
 
   set offsets     [lmap row $rows {lindex [offset [lindex $row 2]] 0}]
   set ring_before [ring_offset]
-  lassign [chain_end [$block findInst $clock_mux] register_clock_delay*] last tree_pins
+  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last tree_pins
   lassign [$last getLocation] x y
 
   set latest [tcl::mathfunc::max {*}$offsets]
@@ -184,6 +192,230 @@ proc trim {} {
       -buffer_name ring_clock_delay -net_name ring_clock_delay_net
   }
   puts [format "Clock trim: ring tree %+.1f ps from the main registers, %d delay cells" $left $count]
+}
+
+# ----------------------------------------------------------------------------
+# Clock balance at both corners
+# ----------------------------------------------------------------------------
+
+# The rows reach their partitions over one trunk, but the partitions' own
+# trees and the top's register tree scale differently between SS and FF, so
+# one kind of delay cell can match the levels at one corner only. This step
+# reads the mean register arrival of each partition copy and of the top's
+# registers, flat on sign-off's extraction at SS and FF (clock_arrivals.tcl,
+# ECO_ARRIVALS_DIR), and sets the delay chains ahead of the register tree
+# and of each row driver from three kinds of cell whose delays scale
+# differently between the corners (2.0, 1.8 and 1.5 times from FF to SS),
+# so that every row meets the top's registers at both corners.
+# A cell's delay at each corner is read here from the cells already in the
+# chains; a kind that none of them uses takes the delay of a chain of four
+# such cells without wire in the kit's views (SS 23.0, 17.5, 13.2 ps and FF
+# 11.5, 9.7, 8.7 ps), so that a second round corrects the first.
+set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}}
+set ::clock_most    10
+set ::clock_top_cells {BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_SL}
+
+proc read_arrivals {corner} {
+  set file $::env(ECO_ARRIVALS_DIR)/arrivals_$corner.txt
+  if {![file exists $file]} {
+    error "no clock arrivals at $file"
+  }
+  set means [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {![string match "#*" $line] && [llength $line] == 2} {
+      dict set means [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $stream
+  return $means
+}
+
+# Cells of the delay chain that drives a pin, from the pin up
+proc chain_above {block pin_name pattern} {
+  lassign [split $pin_name /] inst_name term
+  set net [[[$block findInst $inst_name] findITerm $term] getNet]
+  set chain {}
+  while {1} {
+    set driver [net_driver $net]
+    set inst [$driver getInst]
+    if {![string match $pattern [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Cells of one kind in a chain
+proc kind_count {chain master} {
+  return [llength [lsearch -all [lmap inst $chain {[$inst getMaster] getName}] $master]]
+}
+
+# Marks the first count cells of one kind in a chain for removal
+proc take_off {chain master count removed_name nets_name} {
+  upvar 1 $removed_name removed $nets_name nets
+  foreach inst $chain {
+    if {$count <= 0} {
+      break
+    }
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend removed [$inst getName]
+      foreach term {A Y} {
+        lappend nets [[[$inst findITerm $term] getNet] getName]
+      }
+      incr count -1
+    }
+  }
+}
+
+# Every change of a chain by up to clock_most cells of each allowed kind, as
+# {added delay at SS, slow, fast, counts}, a kind's cells taken off down to
+# none
+proc chain_changes {chain kinds {allowed {}}} {
+  set changes {{0 0.0 0.0 {}}}
+  foreach kind $kinds {
+    lassign $kind master kind_slow kind_fast
+    set have [kind_count $chain $master]
+    set most [expr {[llength $allowed] && $master ni $allowed ? 0 : $::clock_most}]
+    set next {}
+    foreach change $changes {
+      lassign $change cells change_slow change_fast counts
+      for {set count [expr {-$have}]} {$count <= $most} {incr count} {
+        lappend next [list [expr {$cells + $count * $kind_slow}] [expr {$change_slow + $count * $kind_slow}] \
+          [expr {$change_fast + $count * $kind_fast}] [concat $counts $count]]
+      }
+    }
+    set changes $next
+  }
+  return $changes
+}
+
+proc clock_balance {} {
+  upvar 1 block block clock_mux clock_mux
+  global clock_cells clock_default
+  unset_timing_derate
+
+  # Measured offsets of each row from the top's registers
+  set slow [read_arrivals SS]
+  set fast [read_arrivals FF]
+  set rows [partition_rows]
+  set errors {}
+  foreach row $rows {
+    set copies [lmap iterm [lindex $row 2] {[$iterm getInst] getName}]
+    set offset_slow [mean [lmap copy $copies {dict get $slow $copy}]]
+    set offset_fast [mean [lmap copy $copies {dict get $fast $copy}]]
+    lappend errors [list [expr {$offset_slow - [dict get $slow top]}] [expr {$offset_fast - [dict get $fast top]}]]
+    puts [format "Clock balance: row at %.1f um %+.1f ps at SS, %+.1f ps at FF from the top's registers" \
+      [lindex $row 0] {*}[lindex $errors end]]
+  }
+
+  # Chains as they stand
+  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last tree_pins
+  set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
+  set row_chains [lmap row $rows {chain_above $block "[[lindex $row 1] getName]/A" partition_clock_delay*}]
+
+  # Delay of each kind at SS (late) and FF (early) with no derate, as the
+  # chains show it, else a chain of that kind without wire in the kit's views
+  set delays [dict create]
+  foreach inst [concat $top_chain {*}$row_chains] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    dict lappend delays $master [list \
+      [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}] \
+      [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]]
+  }
+  set kinds {}
+  foreach master $clock_cells {
+    if {[dict exists $delays $master]} {
+      set pairs [dict get $delays $master]
+      lappend kinds [list $master [mean [lmap pair $pairs {lindex $pair 0}]] [mean [lmap pair $pairs {lindex $pair 1}]]]
+    } else {
+      lappend kinds [list $master {*}[dict get $clock_default $master]]
+    }
+    puts [format "Clock balance: %s %.1f ps at SS, %.1f ps at FF" {*}[lindex $kinds end]]
+  }
+
+
+  # The register tree's change first, then each row's best on top of it:
+  # least worst offset, then least added delay, so that the clock's insertion
+  # and the derate on it stay small
+  set row_options [lmap chain $row_chains {chain_changes $chain $kinds}]
+  set best ""
+  foreach top_change [chain_changes $top_chain $kinds $::clock_top_cells] {
+    lassign $top_change cells top_slow top_fast
+    set worst 0.0
+    set choice {}
+    foreach error $errors options $row_options {
+      set row_best ""
+      foreach option $options {
+        lassign $option row_cells row_slow row_fast
+        set left_slow [expr {[lindex $error 0] + $row_slow - $top_slow}]
+        set left_fast [expr {[lindex $error 1] + $row_fast - $top_fast}]
+        set row_worst [expr {max(abs($left_slow), abs($left_fast))}]
+        if {$row_best eq "" || $row_worst < [lindex $row_best 0] - 0.5 ||
+            ($row_worst < [lindex $row_best 0] + 0.5 && $row_cells < [lindex $row_best 1] - 0.05)} {
+          set row_best [list $row_worst $row_cells [lindex $option 3] $left_slow $left_fast]
+        }
+      }
+      set worst [expr {max($worst, [lindex $row_best 0])}]
+      set cells [expr {$cells + [lindex $row_best 1]}]
+      lappend choice $row_best
+    }
+    if {$best eq "" || $worst < [lindex $best 0] - 0.5 ||
+        ($worst < [lindex $best 0] + 0.5 && $cells < [lindex $best 1] - 0.05)} {
+      set best [list $worst $cells [lindex $top_change 3] $choice]
+    }
+  }
+  lassign $best worst cells top_counts choice
+  puts [format "Clock balance: register tree %s; worst row %.1f ps from the registers" \
+    [join [lmap kind $kinds count $top_counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $worst]
+
+  # Removals first, then insertions at each chain's end
+  set removed {}
+  set nets {}
+  foreach kind $kinds count $top_counts {
+    if {$count < 0} {
+      take_off $top_chain [lindex $kind 0] [expr {-$count}] removed nets
+    }
+  }
+  foreach chain $row_chains row_best $choice {
+    foreach kind $kinds count [lindex $row_best 2] {
+      if {$count < 0} {
+        take_off $chain [lindex $kind 0] [expr {-$count}] removed nets
+      }
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+
+  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last tree_pins
+  lassign [[register_chain_root $block $clock_mux] getLocation] x y
+  foreach kind $kinds count $top_counts {
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell [lindex $kind 0] -load_pins [get_pins $tree_pins] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name register_clock_delay -net_name register_clock_delay_net
+    }
+  }
+  foreach row $rows row_best $choice {
+    lassign $row row_y driver
+    lassign $row_best row_worst row_cells counts left_slow left_fast
+    lassign [$driver getLocation] x y
+    foreach kind $kinds count $counts {
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell [lindex $kind 0] -load_pins [get_pins "[$driver getName]/A"] \
+          -location [list [microns $x] [microns $y]] -buffer_name partition_clock_delay -net_name partition_clock_delay_net
+      }
+    }
+    puts [format "Clock balance: row at %.1f um, %s, left %+.1f ps at SS and %+.1f ps at FF" $row_y \
+      [join [lmap kind $kinds count $counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $left_slow $left_fast]
+  }
+  puts "Clock balance: [llength $removed] delay cells removed"
+  return $nets
 }
 
 # ----------------------------------------------------------------------------
@@ -515,6 +747,9 @@ global_route -start_incremental
 switch -glob $step {
   trim {
     trim
+  }
+  clock {
+    set removed_nets [clock_balance]
   }
   fill {
     global_route -end_incremental

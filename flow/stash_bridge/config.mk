@@ -99,8 +99,6 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/scripts/top_cts.tcl
 export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                                 -max_skew 25 -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
-# Partition registers aimed this far ahead of the spine's, ps
-export PARTITION_CLOCK_LEAD   = 15
 
 # Repair margins, ps
 export SETUP_SLACK_MARGIN     = 5

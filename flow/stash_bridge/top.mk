@@ -13,7 +13,7 @@ include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../tools/tools.mk)
 NUM_CORES      = 6
 SYNTH_THREADS  = 6
 
-.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff eco-signoff-round timing-routed top-views image-routed
+.PHONY: views top-floorplan floorplan-top bumps image-top clock-report top-eco top-eco-signoff eco-signoff-round clock-arrivals timing-routed top-views image-routed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -79,23 +79,51 @@ top-eco:
 # sign-off's, so 20 input paths that kept 15 ps here missed there (run t14).
 # A round reroutes the nets that it touched, which sign-off sees only in the
 # next round (run t15).
+# Each round first balances the clock at both corners on flat arrivals of
+# both levels (clock_arrivals.tcl, sign-off's extraction of each level),
+# which needs the partition's extraction.
 ECO_SIGNOFF_OUT    = $(PROJECT_ROOT)/build/signoff/stash_bridge.eco
-ECO_SIGNOFF_STEPS ?= func:inputs@slow fill
+ECO_SIGNOFF_STEPS ?= clock func:inputs@slow fill
 ECO_SIGNOFF_ROUNDS ?= 2
+ARRIVALS_TCL       = $(PROJECT_ROOT)/flow/scripts/clock_arrivals.tcl
 top-eco-signoff:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-partition
 	for round in $$(seq $(ECO_SIGNOFF_ROUNDS)); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-round ECO_ROUND=$$round || exit 1; \
 	done
 
+# Mean register arrivals by partition copy and top unit, flat, at SS and FF;
+# ARRIVALS_EXTRACT=0 reads an extraction of the same layout made before
+ARRIVALS_DIR     ?= $(FLAT_DIR)/arrivals
+ARRIVALS_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+ARRIVALS_EXTRACT ?= 1
+clock-arrivals:
+	if [ $(ARRIVALS_EXTRACT) = 1 ]; then \
+	  cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
+	    --out $(ARRIVALS_SIGNOFF) > /dev/null; \
+	fi
+	mkdir -p $(ARRIVALS_DIR)
+	pids=""; for corner in SS FF; do \
+	  FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_TOP_NETLIST=$(OUT)/final.v \
+	  FLAT_TOP_SPEF=$(ARRIVALS_SIGNOFF)/parasitics/$$corner.spef FLAT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v \
+	  FLAT_PARTITION_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/$$corner.spef \
+	  FLAT_SDC_DIR=$(PROJECT_ROOT)/constraints ARRIVALS_OUT=$(ARRIVALS_DIR)/arrivals_$$corner.txt \
+	    $(OPENROAD_EXE) -threads 3 -exit $(ARRIVALS_TCL) > $(ARRIVALS_DIR)/arrivals_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
+	sed -n '/^Register clock arrivals/,/^ARRIVALS DONE/p' $(ARRIVALS_DIR)/arrivals_SS.log $(ARRIVALS_DIR)/arrivals_FF.log
+
 eco-signoff-round:
-	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
-	  --out $(ECO_SIGNOFF_OUT) > /dev/null
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-arrivals \
+	  ARRIVALS_DIR=$(FLAT_DIR)/arrivals_round$(ECO_ROUND) ARRIVALS_SIGNOFF=$(ECO_SIGNOFF_OUT)
 	from=6_final; index=0; for step in $(ECO_SIGNOFF_STEPS); do \
 	  index=$$((index + 1)); to=5_5_eco_$(ECO_ROUND)_$${index}_$${step%%:*}; corner=$${step#*@}; \
 	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
+	    ECO_ARRIVALS_DIR=$(FLAT_DIR)/arrivals_round$(ECO_ROUND) \
 	    ECO_STEP=$${step%@*} ECO_FROM=$$from ECO_TO=$$to \
 	    $$([ "$$corner" != "$$step" ] && echo CORNERS=$$corner) > /dev/null || exit 1; \
-	  grep -E '^(Before|After|Inputs: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
+	  grep -E '^(Before|After|Inputs: [0-9]|Clock balance|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
 	  from=$$to; \
 	done
 	$(FLOW) do-6_report do-gds
@@ -127,15 +155,22 @@ top-flat:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=before
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=after
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-arrivals \
+	  ARRIVALS_DIR=$(FLAT_DIR)/after/arrivals ARRIVALS_SIGNOFF=$(FLAT_SIGNOFF)/stash_bridge.flat ARRIVALS_EXTRACT=0
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-error-test
 
-flat-partition:
+# The partition's views were written from this extraction, so it is redone
+# only for a newer partition layout
+flat-partition: $(FLAT_SIGNOFF)/stash_partition.flat/parasitics/FF.spef
+$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/FF.spef: $(PARTITION_OUT)/final.def
 	cd $(PROJECT_ROOT) && signoff run signoff/stash_partition.toml -j $(NUM_CORES) --only parasitics \
 	  --out $(FLAT_SIGNOFF)/stash_partition.flat > /dev/null
 
-# From the last sign-off round before its fill, so that the step can run again
+# From the last sign-off round's step before its fill, so that the step can run again
 flat-eco:
-	from=5_5_eco_$(ECO_SIGNOFF_ROUNDS)_1_func; index=0; for step in $(FLAT_STEPS); do \
+	last=$$(echo $(ECO_SIGNOFF_STEPS) | awk '{print NF - 1 "_" $$(NF - 1)}' | cut -d: -f1); \
+	from=5_5_eco_$(ECO_SIGNOFF_ROUNDS)_$$last; test -f $(RESULTS)/$$from.odb || { echo "flat-eco: no $$from.odb"; exit 1; }; \
+	index=0; for step in $(FLAT_STEPS); do \
 	  index=$$((index + 1)); to=5_6_flat_$${index}_$${step%%:*}; \
 	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(FLAT_SIGNOFF)/stash_bridge.flat/parasitics \
 	    ECO_FLAT_DIR=$(FLAT_DIR)/before ECO_STEP=$$step ECO_FROM=$$from ECO_TO=$$to > /dev/null || exit 1; \
@@ -264,3 +299,34 @@ image-top:
 	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(MACRO_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_init -exit $(PROJECT_ROOT)/flow/scripts/top_image.tcl
 	convert $(LEVEL_BUILD)/placed_full.png -resize 50% -colors 64 $(PROJECT_ROOT)/doc/images/$(LEVEL)_placed.png
+
+# ----------------------------------------------------------------------------
+# Boundary delay terms and clock arrivals
+# ----------------------------------------------------------------------------
+
+# The worst boundary path of each port group split into its delay terms
+# (flat_breakdown.tcl), func mode at SS and FF, from the partition's reference
+# register of a whole partition sign-off run
+BREAKDOWN_DIR       ?= $(FLAT_DIR)/breakdown
+BREAKDOWN_PARTITION ?= $(FLAT_SIGNOFF)/stash_partition.full
+BREAKDOWN_TOP       ?= $(FLAT_SIGNOFF)/stash_bridge.flat
+.PHONY: flat-breakdown
+flat-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	pids=""; for corner in SS FF; do \
+	  reference=$$(grep -o -m1 'reference_pin \[get_pins {[^}]*}' \
+	    $(BREAKDOWN_PARTITION)/timing/func/$$corner/effective.sdc | sed 's/.*{//; s/}$$//'); \
+	  test -n "$$reference" || { echo "flat-breakdown: no reference register at $$corner"; exit 1; }; \
+	  FLAT_PARTITION_REFERENCE="$$reference" FLAT_MODE=func FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" \
+	  FLAT_TOP_NETLIST=$(OUT)/final.v FLAT_TOP_SPEF=$(BREAKDOWN_TOP)/parasitics/$$corner.spef \
+	  FLAT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v \
+	  FLAT_PARTITION_SPEF=$(BREAKDOWN_PARTITION)/parasitics/$$corner.spef FLAT_SDC_DIR=$(PROJECT_ROOT)/constraints \
+	    $(OPENROAD_EXE) -threads 3 -exit $(PROJECT_ROOT)/flow/scripts/flat_breakdown.tcl \
+	    > $(BREAKDOWN_DIR)/breakdown_func_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
+	for corner in SS FF; do \
+	  grep -q '^BREAKDOWN DONE' $(BREAKDOWN_DIR)/breakdown_func_$$corner.log || { echo "flat-breakdown: no result at $$corner"; exit 1; }; \
+	  sed -n '/^Breakdown/,/^BREAKDOWN DONE/p' $(BREAKDOWN_DIR)/breakdown_func_$$corner.log; \
+	done
