@@ -34,3 +34,17 @@ set_input_delay  {*}$main_clock -max 0 $static_inputs
 set_input_delay  {*}$main_clock -min 0 $static_inputs
 set_max_delay -ignore_clock_latency 3000 -from $static_inputs
 set_false_path -hold -from $static_inputs
+
+# ----------------------------------------------------------------------------
+# Partition spine-edge inputs
+# ----------------------------------------------------------------------------
+
+# The partition's views time these pins against what the partition needs
+# inside, which leaves the top more of the period than the partition's
+# budget of 333 ps. The layout bounds the launching register's clock to
+# output and the wire to the pin to the budget less 5 ps of clock alignment
+# and 18 ps for the difference between the flow's extraction and sign-off's.
+set spine_inputs [get_pins -quiet {u_partition_*/rst u_partition_*/bus_* u_partition_*/cfg_way_mask*
+                                  u_partition_*/throttle* u_partition_*/bist_valid u_partition_*/bist_write
+                                  u_partition_*/bist_addr* u_partition_*/bist_value u_partition_*/bist_last}]
+set_max_delay -ignore_clock_latency 310 -to $spine_inputs

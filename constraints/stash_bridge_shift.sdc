@@ -44,9 +44,11 @@ set_output_delay {*}$outside -min 0    $test_outputs
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
+# No register launches them, so their delay counts from the clock's edge at
+# the pin, as in functional mode
 set async_inputs [get_ports {rst_n ring_rst_n mbist_start}]
-set_input_delay  {*}$outside -max 0 $async_inputs
-set_input_delay  {*}$outside -min 0 $async_inputs
+set_input_delay  -clock scan_clk -max 0 $async_inputs
+set_input_delay  -clock scan_clk -min 0 $async_inputs
 
 # The resets and the BIST start enter two-flop synchronizers, on scan_clk in
 # this mode. Their hold check is dropped and their arrival is bounded to one

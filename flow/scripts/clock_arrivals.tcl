@@ -69,11 +69,28 @@ foreach group [lsort [dict keys $groups]] {
   puts [format "%-28s %7d %8.1f %8.1f %8.1f %+9.1f" $group [llength $values] [mean $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[mean $values] - $reference}]]
 }
+# The ring registers against the same reference; in shift mode the scan
+# clock drives both trees
+set ring {}
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks ring_clk]] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    lappend ring $arrival
+  }
+}
+if {![llength $ring]} {
+  puts "ERROR no ring_clk registers"
+  exit 1
+}
+puts [format "%-28s %7d %8.1f %8.1f %8.1f %+9.1f" "ring registers (ring_clk)" [llength $ring] [mean $ring] \
+  [tcl::mathfunc::min {*}$ring] [tcl::mathfunc::max {*}$ring] [expr {[mean $ring] - $reference}]]
+
 # Means for the top's clock balance
 if {[info exists ::env(ARRIVALS_OUT)]} {
   set stream [open $::env(ARRIVALS_OUT).part w]
   puts $stream "# group mean_ps ($corner, nominal)"
   puts $stream [format "top %.2f" $reference]
+  puts $stream [format "ring %.2f" [mean $ring]]
   for {set copy 0} {$copy < 8} {incr copy} {
     puts $stream [format "u_partition_%d %.2f" $copy [mean [dict get $groups u_partition_$copy]]]
   }

@@ -19,11 +19,10 @@ set most_delays 30
 
 # A partition's own insertion shrinks less from the slow corner to the fast
 # one than the register tree does, so each row is balanced on the mean of
-# its offsets at both corners. The top's register tree spans the die, so
-# its delay scales less between the corners than a partition's own tree:
-# the rows' delay cells are the SLVT BUFx12f, whose delay scales least
-# (1.5 times from FF to SS). The routed top is balanced at each corner on
-# the sign-off extraction (top_eco.tcl, step clock).
+# its offsets at both corners. The top's register tree stays on the
+# multiplexer, so that the clock's insertion, and the derate on it, is no
+# more than the rows need (run t27). The routed top is balanced at each
+# corner on the sign-off extraction (top_eco.tcl, step clock).
 #
 # Delays are nominal while balancing, and test_mode, which reaches every
 # clock pin as data through the multiplexer, is held low.
@@ -93,20 +92,8 @@ foreach row $row_drivers {
   dict lappend spokes $pair "[[net_driver [[[$block findInst $name] findITerm A] getNet]] getInst]"
 }
 
-# The top's own register tree hangs on an arm of the same length: a branch
-# from the middle down to the lower pair, a spoke and a driver at row 0's
-# height, so that the top's registers and the partitions share the trunk's
-# wire and cells, and only the trees below the row drivers differ
-set register_pins [lmap iterm $tree_pins {pin_name $iterm}]
-insert_buffer -buffer_cell $row_cell -load_pins [get_pins $register_pins] -location [list $spine_x [lindex $rows_y 0]] \
-  -buffer_name register_clock_row -net_name register_clock_row_net
-set register_row [[net_driver [[lindex $tree_pins 0] getNet]] getInst]
-insert_buffer -buffer_cell $spoke_cell -load_pins [get_pins "[$register_row getName]/A"] \
-  -location [list $spine_x [lindex $pair_y 0]] -buffer_name partition_clock_spoke -net_name partition_clock_spoke_net
-dict set spokes register [list [[net_driver [[$register_row findITerm A] getNet]] getInst]]
-
 set branch_pins {}
-foreach pair {0 1 register} {
+foreach pair {0 1} {
   set loads [lmap inst [dict get $spokes $pair] {string cat [$inst getName] /A}]
   insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $loads] -location [list $spine_x $tap_y] \
     -buffer_name partition_clock_branch -net_name partition_clock_branch_net
@@ -134,16 +121,16 @@ foreach inst [$block getInsts] {
     assign_ndr -ndr partition_clock_trunk -net [[[$inst findITerm Y] getNet] getName]
   }
 }
-puts "Partition clock trunk: [llength $points] buffers, 3 branches, [llength [concat {*}[dict values $spokes]]] spokes,\
-  [llength $row_drivers] row drivers and the register tree's driver"
+puts "Partition clock trunk: [llength $points] buffers, 2 branches, [llength [concat {*}[dict values $spokes]]] spokes,\
+  [llength $row_drivers] row drivers"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
-# Register tree delay for the latest row, behind the register tree's driver
-set mux_location [list $spine_x [lindex $rows_y 0]]
+# Register tree delay for the latest row
+set mux_location [list [microns $mux_x] [expr {[microns $mux_y] + 2.0}]]
 set step 8.0
 for {set added 0} {$added < $most_delays} {incr added} {
   set latest [tcl::mathfunc::max {*}[lmap row $row_drivers {lindex [offset [lindex $row 2]] 0}]]

@@ -214,7 +214,12 @@ proc trim {} {
 set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}}
 set ::clock_most    10
-set ::clock_top_cells {BUFx2_ASAP7_75t_R BUFx12f_ASAP7_75t_SL}
+
+# An offset at FF is paid in hold cells, whose delay at SS is about 1.8 times
+# their delay at FF; one at SS is paid in setup directly. The balance weighs
+# the offset at FF so, since no set of cells can zero both (run t28).
+set ::clock_fast_weight 1.8
+set ::clock_top_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 
 proc read_arrivals {corner} {
   set file $::env(ECO_ARRIVALS_DIR)/arrivals_$corner.txt
@@ -257,7 +262,7 @@ proc kind_count {chain master} {
 # Marks the first count cells of one kind in a chain for removal
 proc take_off {chain master count removed_name nets_name} {
   upvar 1 $removed_name removed $nets_name nets
-  foreach inst $chain {
+  foreach inst [lreverse $chain] {
     if {$count <= 0} {
       break
     }
@@ -293,12 +298,29 @@ proc chain_changes {chain kinds {allowed {}}} {
   return $changes
 }
 
+# Adds cells of one kind at the start of a chain, where each drives the
+# next cell of the chain as the measured ones do; sinks are the chain's loads
+# when it is empty
+proc add_at_start {block chain sinks master count location name} {
+  for {set index 0} {$index < $count} {incr index} {
+    if {[llength $chain]} {
+      set loads [list "[[lindex $chain end] getName]/A"]
+    } else {
+      set loads $sinks
+    }
+    insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    lassign [split [lindex $loads 0] /] inst_name term
+    lappend chain [[net_driver [[[$block findInst $inst_name] findITerm $term] getNet]] getInst]
+  }
+}
+
 proc clock_balance {} {
-  upvar 1 block block clock_mux clock_mux
+  upvar 1 block block clock_mux clock_mux ring_mux ring_mux
   global clock_cells clock_default
   unset_timing_derate
 
-  # Measured offsets of each row from the top's registers
+  # Measured offsets of each row and of the ring tree from the top's registers
   set slow [read_arrivals SS]
   set fast [read_arrivals FF]
   set rows [partition_rows]
@@ -311,21 +333,30 @@ proc clock_balance {} {
     puts [format "Clock balance: row at %.1f um %+.1f ps at SS, %+.1f ps at FF from the top's registers" \
       [lindex $row 0] {*}[lindex $errors end]]
   }
+  lappend errors [list [expr {[dict get $slow ring] - [dict get $slow top]}] [expr {[dict get $fast ring] - [dict get $fast top]}]]
+  puts [format "Clock balance: ring tree %+.1f ps at SS, %+.1f ps at FF from the top's registers" {*}[lindex $errors end]]
 
-  # Chains as they stand
-  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last tree_pins
+  # Chains as they stand, each listed from its end up to its start
+  set register_root [register_chain_root $block $clock_mux]
+  lassign [chain_end $register_root register_clock_delay*] last tree_pins
   set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
   set row_chains [lmap row $rows {chain_above $block "[[lindex $row 1] getName]/A" partition_clock_delay*}]
+  lassign [chain_end [$block findInst $ring_mux] ring_clock_delay*] last ring_pins
+  set ring_chain [chain_above $block [lindex $ring_pins 0] ring_clock_delay*]
+  set group_chains [concat $row_chains [list $ring_chain]]
 
   # Delay of each kind at SS (late) and FF (early) with no derate, as the
-  # chains show it, else a chain of that kind without wire in the kit's views
+  # chains show it on cells that drive the next cell of their chain, else
+  # a chain of that kind without wire in the kit's views
   set delays [dict create]
-  foreach inst [concat $top_chain {*}$row_chains] {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    dict lappend delays $master [list \
-      [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}] \
-      [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]]
+  foreach chain [concat [list $top_chain] $group_chains] {
+    foreach inst [lrange $chain 1 end] {
+      set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      dict lappend delays $master [list \
+        [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}] \
+        [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]]
+    }
   }
   set kinds {}
   foreach master $clock_cells {
@@ -338,42 +369,50 @@ proc clock_balance {} {
     puts [format "Clock balance: %s %.1f ps at SS, %.1f ps at FF" {*}[lindex $kinds end]]
   }
 
-
-  # The register tree's change first, then each row's best on top of it:
-  # least worst offset, then least added delay, so that the clock's insertion
-  # and the derate on it stay small
-  set row_options [lmap chain $row_chains {chain_changes $chain $kinds}]
+  # The register tree's change first, then each group's best on top of it.
+  # Each ps of delay added to a chain costs 0.1 ps against the offsets, the
+  # 5% derate that the timing puts on each side of a path whose clock
+  # passes the chain, so that insertion is bought only where it pays. The
+  # ring tree counts only in shift mode, where hold between the trees binds,
+  # so it does not enter the worst.
+  set group_options [lmap chain $group_chains {chain_changes $chain $kinds}]
+  set row_count [llength $rows]
   set best ""
   foreach top_change [chain_changes $top_chain $kinds $::clock_top_cells] {
-    lassign $top_change cells top_slow top_fast
+    lassign $top_change top_added top_slow top_fast
     set worst 0.0
+    set most_added 0.0
     set choice {}
-    foreach error $errors options $row_options {
-      set row_best ""
+    set index 0
+    foreach error $errors options $group_options {
+      set group_best ""
       foreach option $options {
-        lassign $option row_cells row_slow row_fast
-        set left_slow [expr {[lindex $error 0] + $row_slow - $top_slow}]
-        set left_fast [expr {[lindex $error 1] + $row_fast - $top_fast}]
-        set row_worst [expr {max(abs($left_slow), abs($left_fast))}]
-        if {$row_best eq "" || $row_worst < [lindex $row_best 0] - 0.5 ||
-            ($row_worst < [lindex $row_best 0] + 0.5 && $row_cells < [lindex $row_best 1] - 0.05)} {
-          set row_best [list $row_worst $row_cells [lindex $option 3] $left_slow $left_fast]
+        lassign $option group_added group_slow group_fast
+        set left_slow [expr {[lindex $error 0] + $group_slow - $top_slow}]
+        set left_fast [expr {[lindex $error 1] + $group_fast - $top_fast}]
+        set group_worst [expr {max(abs($left_slow), $::clock_fast_weight * abs($left_fast))}]
+        set group_cost [expr {$group_worst + 0.1 * $group_added}]
+        if {$group_best eq "" || $group_cost < [lindex $group_best 5]} {
+          set group_best [list $group_worst $group_added [lindex $option 3] $left_slow $left_fast $group_cost]
         }
       }
-      set worst [expr {max($worst, [lindex $row_best 0])}]
-      set cells [expr {$cells + [lindex $row_best 1]}]
-      lappend choice $row_best
+      if {$index < $row_count} {
+        set worst [expr {max($worst, [lindex $group_best 0])}]
+        set most_added [expr {max($most_added, [lindex $group_best 1])}]
+      }
+      lappend choice $group_best
+      incr index
     }
-    if {$best eq "" || $worst < [lindex $best 0] - 0.5 ||
-        ($worst < [lindex $best 0] + 0.5 && $cells < [lindex $best 1] - 0.05)} {
-      set best [list $worst $cells [lindex $top_change 3] $choice]
+    set cost [expr {$worst + 0.1 * ($top_added + $most_added)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $worst $cost [lindex $top_change 3] $choice]
     }
   }
-  lassign $best worst cells top_counts choice
+  lassign $best worst cost top_counts choice
   puts [format "Clock balance: register tree %s; worst row %.1f ps from the registers" \
     [join [lmap kind $kinds count $top_counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $worst]
 
-  # Removals first, then insertions at each chain's end
+  # Removals first, from each chain's start, then insertions there
   set removed {}
   set nets {}
   foreach kind $kinds count $top_counts {
@@ -381,8 +420,8 @@ proc clock_balance {} {
       take_off $top_chain [lindex $kind 0] [expr {-$count}] removed nets
     }
   }
-  foreach chain $row_chains row_best $choice {
-    foreach kind $kinds count [lindex $row_best 2] {
+  foreach chain $group_chains group_best $choice {
+    foreach kind $kinds count [lindex $group_best 2] {
       if {$count < 0} {
         take_off $chain [lindex $kind 0] [expr {-$count}] removed nets
       }
@@ -392,28 +431,45 @@ proc clock_balance {} {
     remove_buffers {*}$removed
   }
 
-  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last tree_pins
-  lassign [[register_chain_root $block $clock_mux] getLocation] x y
+  # The chains again after the removals
+  lassign [chain_end $register_root register_clock_delay*] last tree_pins
+  set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
+  lassign [$register_root getLocation] x y
   foreach kind $kinds count $top_counts {
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell [lindex $kind 0] -load_pins [get_pins $tree_pins] \
-        -location [list [microns $x] [microns $y]] \
-        -buffer_name register_clock_delay -net_name register_clock_delay_net
+    if {$count > 0} {
+      add_at_start $block $top_chain $tree_pins [lindex $kind 0] $count [list [microns $x] [microns $y]] \
+        register_clock_delay
+      lassign [chain_end $register_root register_clock_delay*] last tree_pins
+      set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
     }
   }
-  foreach row $rows row_best $choice {
+  foreach row $rows row_best [lrange $choice 0 end-1] {
     lassign $row row_y driver
     lassign $row_best row_worst row_cells counts left_slow left_fast
     lassign [$driver getLocation] x y
     foreach kind $kinds count $counts {
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell [lindex $kind 0] -load_pins [get_pins "[$driver getName]/A"] \
-          -location [list [microns $x] [microns $y]] -buffer_name partition_clock_delay -net_name partition_clock_delay_net
+      if {$count > 0} {
+        set chain [chain_above $block "[$driver getName]/A" partition_clock_delay*]
+        add_at_start $block $chain [list "[$driver getName]/A"] [lindex $kind 0] $count \
+          [list [microns $x] [microns $y]] partition_clock_delay
       }
     }
     puts [format "Clock balance: row at %.1f um, %s, left %+.1f ps at SS and %+.1f ps at FF" $row_y \
       [join [lmap kind $kinds count $counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $left_slow $left_fast]
   }
+  lassign [lindex $choice end] ring_worst ring_cells counts left_slow left_fast
+  set mux [$block findInst $ring_mux]
+  lassign [$mux getLocation] x y
+  foreach kind $kinds count $counts {
+    if {$count > 0} {
+      lassign [chain_end $mux ring_clock_delay*] last ring_pins
+      set chain [chain_above $block [lindex $ring_pins 0] ring_clock_delay*]
+      add_at_start $block $chain $ring_pins [lindex $kind 0] $count \
+        [list [microns $x] [expr {[microns $y] + 2.0}]] ring_clock_delay
+    }
+  }
+  puts [format "Clock balance: ring tree, %s, left %+.1f ps at SS and %+.1f ps at FF" \
+    [join [lmap kind $kinds count $counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $left_slow $left_fast]
   puts "Clock balance: [llength $removed] delay cells removed"
   return $nets
 }
@@ -667,6 +723,72 @@ proc flat_outputs {block setup hold margin recover} {
   return $nets
 }
 
+# Hold buffers on the single-load chain that an input port drives
+proc input_hold_chain {block port} {
+  set chain {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+# Hold buffers come off the input paths where flat hold keeps the recovery
+# margin without them, since each costs the input's setup and its budget
+proc flat_input_recover {block hold recover} {
+  set removed {}
+  set nets {}
+  set ports 0
+  foreach port [lsort [dict keys $hold]] {
+    set term [$block findBTerm $port]
+    if {$term eq "NULL" || [$term getIoType] ne "INPUT"} {
+      continue
+    }
+    set hold_slack [dict get $hold $port]
+    set changed 0
+    foreach name [input_hold_chain $block $port] {
+      lassign [cell_delays $name] gain cost
+      if {$hold_slack - $cost < $recover} {
+        continue
+      }
+      set changed 1
+      set hold_slack [expr {$hold_slack - $cost}]
+      lappend removed $name
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    if {$changed} {
+      incr ports
+    }
+  }
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  puts "Flat: [llength $removed] hold buffers off $ports input paths"
+  return $nets
+}
+
 # Delay cells behind the input buffer of each input that misses flat hold,
 # the least that reaches the margin while setup on the views keeps 10 ps.
 # The new nets carry no extracted wire here, and sign-off read 5.4 ps less
@@ -780,6 +902,7 @@ switch -glob $step {
     if {$name eq "func"} {
       set removed_nets [flat_outputs $block $flat_setup $flat_hold $::env(ECO_FLAT_MARGIN) \
         $::env(ECO_FLAT_RECOVER_MARGIN)]
+      lappend removed_nets {*}[flat_input_recover $block $flat_hold $::env(ECO_FLAT_RECOVER_MARGIN)]
       flat_inputs $block $flat_hold $::env(ECO_FLAT_MARGIN)
     } else {
       flat_inputs $block [dict filter $flat_hold script {port slack} {expr {![dict exists $flat_timed $port]}}] \

@@ -81,9 +81,10 @@ top-eco:
 # next round (run t15).
 # Each round first balances the clock at both corners on flat arrivals of
 # both levels (clock_arrivals.tcl, sign-off's extraction of each level),
-# which needs the partition's extraction.
+# which needs the partition's extraction, and then mends the ring inputs'
+# hold, which the ring tree's new delay cells take (run t28).
 ECO_SIGNOFF_OUT    = $(PROJECT_ROOT)/build/signoff/stash_bridge.eco
-ECO_SIGNOFF_STEPS ?= clock func:inputs@slow fill
+ECO_SIGNOFF_STEPS ?= clock func:ring@fast func:inputs@slow fill
 ECO_SIGNOFF_ROUNDS ?= 2
 ARRIVALS_TCL       = $(PROJECT_ROOT)/flow/scripts/clock_arrivals.tcl
 top-eco-signoff:
@@ -150,14 +151,19 @@ flat_libs      = $(foreach vt,RVT LVT SLVT, \
                  $(PROJECT_ROOT)/build/kit/fakeregfile_64x64.lib $(PROJECT_ROOT)/build/kit/fakeregfile_32x46.lib
 
 .PHONY: top-flat flat-partition flat-eco flat-ports port-session model-error-test
+# FLAT_AFTER=0 leaves out the measurement after the repair, which changes no
+# layout; CI does so, since its sign-off stages read the routed top again
+FLAT_AFTER ?= 1
 top-flat:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-partition
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=before
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-eco
+ifeq ($(FLAT_AFTER),1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=after
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-arrivals \
 	  ARRIVALS_DIR=$(FLAT_DIR)/after/arrivals ARRIVALS_SIGNOFF=$(FLAT_SIGNOFF)/stash_bridge.flat ARRIVALS_EXTRACT=0
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-error-test
+endif
 
 # The partition's views were written from this extraction, so it is redone
 # only for a newer partition layout
