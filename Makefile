@@ -13,7 +13,7 @@ TOP        = stash_bridge
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/tools.mk
 TOP_MAKE   = $(MAKE) --no-print-directory -f flow/stash_bridge/top.mk
 
-.PHONY: all test ci model reference bench mutants kit \
+.PHONY: all test ci model reference bench mutants kit routed-partition routed-top equivalence-partition equivalence-top \
         partition-place partition-route top-place top-route place route \
         early floorplan-check vt-share routed own-checks equivalence signoff signoff-partition signoff-top \
         handoff clean
@@ -85,16 +85,26 @@ vt-share: route
 # Routed layouts against the pending list: slack on sign-off's extraction and
 # the router's rules; make signoff judges the rest
 ROUTED_CHECKS = parasitics,slack,routing
-routed: route
+# The partition's runs go beside the top's layout
+routed: routed-partition routed-top
+
+routed-partition: partition-route
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(JOBS) --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/$(PARTITION).routed
+
+routed-top: top-route
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(JOBS) --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/$(TOP).routed
 
 # The project's own checks and the equivalence proofs
 own-checks: route
 	$(MAKE) --no-print-directory -f tools/checks.mk checks
 
-equivalence: route
-	$(MAKE) --no-print-directory -f tools/equiv.mk equiv
+equivalence: equivalence-partition equivalence-top
+
+equivalence-partition: partition-route
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-partition
+
+equivalence-top: top-route
+	$(MAKE) --no-print-directory -f tools/equiv.mk equiv-top
 
 # ----------------------------------------------------------------------------
 # Hand-off for chip integration
@@ -187,6 +197,7 @@ handoff: | $(BUILD)/$(TOP)/out/final.def
 
 # Three streams side by side (make -j3 ci): the sources' checks, mutants and
 # the layout with its checks
+ci: export FLAT_AFTER = 0
 ci: reference bench mutants route early floorplan-check vt-share routed equivalence
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
