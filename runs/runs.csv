@@ -65,3 +65,9 @@ r01rel,2026-12-22,4a00842,both,release bars,0.0,0.0,1.2,0,0,,,"signoff run --rel
 ci02,2026-12-22,429e53b,both,ci,0.0,0.0,14.9,0,0,,,".ci/run from a fresh clone with an empty HOME: pass in 1,895 s beside the top's release-bar run; routed layouts judged for parasitics, slack and routing only"
 c12,2026-12-23,4a00842,both,flat breakdown,,,,,,,,"delay terms of the worst boundary path of each port group, flat on sign-off extraction of r01 layouts: spine inputs spend 188 to 288 ps (SS) in repeater chains of one station register over four partitions; slice outputs and credit inputs 75.9 and 52.5 ps in hold cells; rows arrive -32.8 to +2.1 ps (SS) and -41.0 to +12.3 ps (FF) from the top registers"
 m01,2026-12-23,uncommitted,both,bench and mutants,,,,,,,,"tests for the six surviving mutants of r01: three caught (field hold on slice ports, March row order, partition bench for bist_done), three argued equivalent; --only bench,mutants: partition 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20"
+t25,2026-12-23,71ea2a7,stash_bridge,sign-off rounds,-189.5,,,0,,,,"stations a row, relay station, equal-arm trunk: rows within 2.6 ps of each other but +55 ps at SS and FF from the top registers; with the register tree on an arm, +16 to +22 ps SS and -9 to -13 ps FF; the asynchronous inputs' bound counted the tree's insertion (rst_n -178.5 ps); both layouts stopped"
+t26,2026-12-23,7d2c13d,stash_bridge,flat stage,-15.3,-357.7,-44.3,0,,,,"two-corner balance on flat arrivals: rows +5.2 to +9.4 SS before round 2, -20.7 to -24.5 SS and -7.1 to -9.3 FF after (cells added at the chain end); flat timing spine in 374.8, outer out 398.6, outer in 407.4 ps; six repeaters in 116 um because the views leave the top more than the budget; shift hold -44.3 ps ring to main"
+t27,2026-12-23,7d2c13d+,stash_bridge,flat stage,-48.2,-8669.3,-7.1,0,,,,"flow bound of 310 ps into the spine-edge pins: spine in 297.1/296.5/282.0 ps against 333; rows -3.4 to +6.0 ps SS and -7.4 to +3.5 ps FF from the top registers, but insertion 754 ps SS and 484 ps FF; outer out 417.6 and outer in 428.5 ps with 75 to 81 ps of hold cells; credit inputs -48.2 ps flat setup"
+t28,2026-12-23,7d2c13d+,stash_bridge,flat stage,0.0,0.0,-2.0,0,,,,"register tree on the multiplexer, rows on equal arms, balance charging 0.1 ps per ps added: rows -9.2 to -11.1 ps SS and +12.7 to +14.1 ps FF, insertion 519/323 ps; flat timing: setup met, hold -2.0 ps on a ring input, bus_data 338.3 ps against 333 (57.7 ps hold cells), every other group within; 3,061 hold buffers in 34,718 top cells"
+p18,2026-12-23,4a59fdd,stash_partition,sign-off timing,3.9,0.0,3.2,0,,,,"partition laid out again on outer-edge budgets of 400 ps, 4 min 45 s to its views (written from the sign-off extraction of each corner); --only timing: parasitics, electrical, slack (54 of 54) and corners pass"
+t29,2026-12-23,4a59fdd+,stash_bridge,flat stage,-35.9,-35.9,-11.0,0,,,,"partition of p18, offset at FF weighed 1.8: rows -14.4 to -18.4 ps SS and +10.6 to +12.3 ps FF; outer out 383.0 and outer in 391.7 ps within 400; spine in 349.6 ps over 333; mbist_fail -35.9 ps setup, shift hold -11.0 ps; two faults of the balance found and fixed on the way (trim ahead of the trunk, SLVT BUFx2 not removable)"

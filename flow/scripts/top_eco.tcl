@@ -158,7 +158,7 @@ proc trim {} {
 
   set offsets     [lmap row $rows {lindex [offset [lindex $row 2]] 0}]
   set ring_before [ring_offset]
-  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last tree_pins
+  lassign [register_tree_end $block $clock_mux] last tree_pins
   lassign [$last getLocation] x y
 
   set latest [tcl::mathfunc::max {*}$offsets]
@@ -211,15 +211,21 @@ proc trim {} {
 # chains; a kind that none of them uses takes the delay of a chain of four
 # such cells without wire in the kit's views (SS 23.0, 17.5, 13.2 ps and FF
 # 11.5, 9.7, 8.7 ps), so that a second round corrects the first.
-set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
-set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}}
+set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}
+                     BUFx2_ASAP7_75t_SL {14.6 8.8}}
+# The SLVT BUFx2 that the clock tree stage and the trim place only comes off,
+# and the register tree takes only the kind whose delay scales least, which
+# is what the rows ask of it (runs t26 to t29)
+set ::clock_add_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 set ::clock_most    10
 
-# An offset at FF is paid in hold cells, whose delay at SS is about 1.8 times
-# their delay at FF; one at SS is paid in setup directly. The balance weighs
-# the offset at FF so, since no set of cells can zero both (run t28).
-set ::clock_fast_weight 1.8
-set ::clock_top_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+# Weight of the offset at FF against the one at SS. Weighed 1.8 times, as
+# the hold cells that an offset at FF asks for cost at SS, the balance moved
+# the rows 16 ps early at SS, and the spine inputs and the BIST status port
+# lost more setup than the hold cells had cost (run t29).
+set ::clock_fast_weight 1.0
+set ::clock_top_cells {BUFx12f_ASAP7_75t_SL}
 
 proc read_arrivals {corner} {
   set file $::env(ECO_ARRIVALS_DIR)/arrivals_$corner.txt
@@ -254,6 +260,20 @@ proc chain_above {block pin_name pattern} {
   return $chain
 }
 
+# Last cell of the register tree's delay chain and the tree's pins behind it.
+# With no chain the multiplexer also drives the partitions' trunk, which is
+# not part of the register tree.
+proc register_tree_end {block clock_mux} {
+  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last pins
+  set tree_pins {}
+  foreach pin $pins {
+    if {![string match partition_clock_* [lindex [split $pin /] 0]]} {
+      lappend tree_pins $pin
+    }
+  }
+  return [list $last $tree_pins]
+}
+
 # Cells of one kind in a chain
 proc kind_count {chain master} {
   return [llength [lsearch -all [lmap inst $chain {[$inst getMaster] getName}] $master]]
@@ -280,11 +300,14 @@ proc take_off {chain master count removed_name nets_name} {
 # {added delay at SS, slow, fast, counts}, a kind's cells taken off down to
 # none
 proc chain_changes {chain kinds {allowed {}}} {
+  if {![llength $allowed]} {
+    set allowed $::clock_add_cells
+  }
   set changes {{0 0.0 0.0 {}}}
   foreach kind $kinds {
     lassign $kind master kind_slow kind_fast
     set have [kind_count $chain $master]
-    set most [expr {[llength $allowed] && $master ni $allowed ? 0 : $::clock_most}]
+    set most [expr {$master ni $allowed ? 0 : $::clock_most}]
     set next {}
     foreach change $changes {
       lassign $change cells change_slow change_fast counts
@@ -338,7 +361,7 @@ proc clock_balance {} {
 
   # Chains as they stand, each listed from its end up to its start
   set register_root [register_chain_root $block $clock_mux]
-  lassign [chain_end $register_root register_clock_delay*] last tree_pins
+  lassign [register_tree_end $block $clock_mux] last tree_pins
   set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
   set row_chains [lmap row $rows {chain_above $block "[[lindex $row 1] getName]/A" partition_clock_delay*}]
   lassign [chain_end [$block findInst $ring_mux] ring_clock_delay*] last ring_pins
@@ -432,14 +455,14 @@ proc clock_balance {} {
   }
 
   # The chains again after the removals
-  lassign [chain_end $register_root register_clock_delay*] last tree_pins
+  lassign [register_tree_end $block $clock_mux] last tree_pins
   set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
   lassign [$register_root getLocation] x y
   foreach kind $kinds count $top_counts {
     if {$count > 0} {
       add_at_start $block $top_chain $tree_pins [lindex $kind 0] $count [list [microns $x] [microns $y]] \
         register_clock_delay
-      lassign [chain_end $register_root register_clock_delay*] last tree_pins
+      lassign [register_tree_end $block $clock_mux] last tree_pins
       set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
     }
   }
