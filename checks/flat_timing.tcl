@@ -95,8 +95,8 @@ if {$mode eq "shift"} {
     spine_in  in  333 {rst bus_valid bus_slice* bus_last bus_addr* bus_data* cfg_way_mask* throttle*
                        bist_valid bist_write bist_addr* bist_value bist_last}
     spine_out out 333 {queue_credit* bist_done bist_fail}
-    outer_out out 400 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
-    outer_in  in  400 {slice_credit_valid* slice_credit_tag*}
+    outer_out out 390 {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}
+    outer_in  in  390 {slice_credit_valid* slice_credit_tag*}
     scan_in   in  460 {scan_in*}
     scan_out  out 460 {scan_out*}
   }

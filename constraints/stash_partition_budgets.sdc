@@ -26,9 +26,9 @@ set_output_delay {*}$outside -min 0   $spine_outputs
 set slice_inputs  [get_ports {slice_credit_*}]
 set slice_outputs [get_ports {slice_valid* slice_last* slice_alloc* slice_tag* slice_way_mask* slice_addr* slice_data*}]
 
-set_input_delay  {*}$outside -max 400 $slice_inputs
+set_input_delay  {*}$outside -max 390 $slice_inputs
 set_input_delay  {*}$outside -min 0   $slice_inputs
-set_output_delay {*}$outside -max 400 $slice_outputs
+set_output_delay {*}$outside -max 390 $slice_outputs
 set_output_delay {*}$outside -min 0   $slice_outputs
 
 # ----------------------------------------------------------------------------

@@ -152,27 +152,22 @@ bounded as given in Section 3.
 A partition port lies on a path of one clk period between a register at the
 top and a register in the partition. The budget is the part spent outside the
 partition. It must cover what the top needs, and leave the partition what it
-needs inside, both within 666.7 ps less 20 ps of uncertainty. The terms below
-are taken at the slow corner from the flat delay terms of the routed design
-(run c12), for the floorplan with one station beside each row.
+needs inside, both within 666.7 ps less 20 ps of uncertainty. The terms used
+below are estimates at the slow corner, not measured on a layout.
 
 ==============================================  ========  ===================================================
 Term                                            Value     Basis
 ==============================================  ========  ===================================================
-register clock to output                        110 ps    SDFHx1 with its output inverter, 95 to 109 ps
-repeated wire along the spine                   1.6 ps    per um, a station register over four partitions,
-                                                          288 ps for 177 um
-top port buffer                                 34 ps     BUFx3, 29 to 34 ps
-clock alignment between the levels              5 ps      one mean arrival (Specification, section 5)
-hold cells at the top for the clock's derate     30 ps     5% on each side of the unshared clock path at FF,
-                                                          about 15 ps of hold, in cells at SS (runs t27, t28)
+register clock to output                        110 ps    SDFHx1 into 3 to 6 fF, 97 to 118 ps, with 5% derate
+buffered wire on M4 to M7                       50 ps     per 100 um, layer RC of the platform with BUFx4
+top port buffer                                 25 ps     BUFx4 at the slow corner
+clock alignment between the levels              30 ps     window of port registers around the mean on ASAP7
 register setup                                  30 ps
 ==============================================  ========  ===================================================
 
-The spine-edge inputs come from the station of the partition's row and from
-its throttle, both in the spine beside the row, at most 90 um along the spine
-and 26 um across it from the partition's pin, and reach the input registers of
-all four slice bands. The spine-edge outputs go back to the same station over
+The spine-edge inputs come from the station and throttle registers in the
+spine, up to 200 um from the partition's pin, and reach the input registers of
+all four slice bands. The spine-edge outputs go to the station registers over
 the same distance. The outer-edge ports meet the top's slice ports in the strip
 beside the partition, where the specification's 330 ps applies after the port
 buffer. The scan pins are wired to the top's test pins on the north edge, up to
@@ -198,31 +193,28 @@ The derivation for each group is given below, with times in picoseconds.
 ==========  ====================  ======  ======  =====================  ===========  ==========
 Group       Needed outside        Budget  Left    Needed inside          Spare out    Spare in
 ==========  ====================  ======  ======  =====================  ===========  ==========
-spine in    110 + 186 + 5 = 301   333     313.7   278.9 (run p17)        32           34.8
-spine out   186 + 30 + 5 = 221    333     313.7   213.7 (run p17)        112          100.0
-outer out   330 + 34 + 5 + 30     400     246.7   199.7 (run p17)        1            47.0
-            = 399
-outer in    330 + 34 + 5 + 30     400     246.7   220.3 (run p17)        1            26.4
-            = 399
-scan        50 + 380 + 5 = 435    460     186.7   181.4 (run p17)        25           5.3
+spine in    110 + 100 + 30 = 240  333     313.7   90 + 30 = 120          93           194
+spine out   100 + 30 + 30 = 160   333     313.7   110 + 50 = 160         173          154
+outer out   330 + 25 + 30 = 385   390     256.7   110 + 50 = 160         5            97
+outer in    330 + 25 + 30 = 385   390     256.7   50 + 30 = 80           5            177
+scan        50 + 380 + 30 = 460   460     186.7   110 + 50 = 160         0            27
 shift       2000 + 1000 = 3000    3000    6980    as above               0            large
 ==========  ====================  ======  ======  =====================  ===========  ==========
 
-Needed outside is the launching register and 116 um of repeated spine wire with
-alignment (spine in), the same wire with setup and alignment (spine out), or the
-specification's 330 ps with the port buffer, alignment and the hold cells
-that the clock's derate asks of the top (outer edge). For the scan pins it is
-the top's 50 ps, 760 um of wire and alignment. Needed inside is what the
-partition's own timing sign-off measured at its ports (run p17), and Left is
-the period less the budget and the uncertainty. The spine-edge and scan
-budgets are those that the partition was closed on. The outer-edge budgets
-rise from 390 to 400 ps, because the paths through them keep about 15 ps of
-hold at FF that the clock's derate asks for, and the top can place those
-cells only outside the partition; the partition was closed again on them
-(run p18). The scan budgets hold only if
-each chain starts and ends within about 100 um of its pins, which the chain
-stitching respects. In shift mode the partition allows the top's 2.0 ns plus
-1.0 ns for the wire across the die.
+Needed outside is the launching register and spine wire with alignment (spine
+in), the spine wire with setup and alignment (spine out), or the
+specification's 330 ps with the port buffer and alignment (outer edge). For the
+scan pins it is the top's 50 ps, 760 um of wire and alignment. Needed inside is
+the wire to or from the farthest register of the group (180 um across the four
+slice bands for the spine inputs, 100 um elsewhere) with setup or clock to
+output. Left is the period less the budget and the uncertainty.
+
+The spine-edge budgets are half the period, which leaves both sides a margin. The outer-edge budgets
+give the top only the margin of rounding up, because the specification's
+330 ps is fixed and the top's own part there is a buffer and a few micrometres
+of wire. The scan budgets hold only if each chain starts and ends within about
+100 um of its pins, which the chain stitching must respect. In shift mode the
+partition allows the top's 2.0 ns plus 1.0 ns for the wire across the die.
 
 The budgets count from the partition's reference register, which its
 constraints take at the mean clock arrival of its registers. Flat timing of

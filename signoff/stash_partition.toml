@@ -40,13 +40,12 @@ output_ns = [0.0, 0.333]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
-# Outer edge, the top's 330 ps plus its port buffer, clock alignment and the
-# hold cells that the clock's derate asks of the top
+# Outer edge, the top's 330 ps plus its port buffer and clock alignment
 [[timing.port]]
 name      = ["slice_*"]
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -211,21 +211,19 @@ proc trim {} {
 # chains; a kind that none of them uses takes the delay of a chain of four
 # such cells without wire in the kit's views (SS 23.0, 17.5, 13.2 ps and FF
 # 11.5, 9.7, 8.7 ps), so that a second round corrects the first.
-set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
-set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}
-                     BUFx2_ASAP7_75t_SL {14.6 8.8}}
-# The SLVT BUFx2 that the clock tree stage and the trim place only comes off,
-# and the register tree takes only the kind whose delay scales least, which
-# is what the rows ask of it (runs t26 to t29)
-set ::clock_add_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}}
+set ::clock_add_cells $::clock_cells
 set ::clock_most    10
 
 # Weight of the offset at FF against the one at SS. Weighed 1.8 times, as
 # the hold cells that an offset at FF asks for cost at SS, the balance moved
 # the rows 16 ps early at SS, and the spine inputs and the BIST status port
-# lost more setup than the hold cells had cost (run t29).
+# lost more setup than the hold cells had cost (run t29). Letting the balance
+# also take off SLVT BUFx2 and giving the register tree only SLVT BUFx12f
+# did the same (run t30), so the kinds are those of run t28.
 set ::clock_fast_weight 1.0
-set ::clock_top_cells {BUFx12f_ASAP7_75t_SL}
+set ::clock_top_cells $::clock_cells
 
 proc read_arrivals {corner} {
   set file $::env(ECO_ARRIVALS_DIR)/arrivals_$corner.txt
