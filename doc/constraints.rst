@@ -152,22 +152,26 @@ bounded as given in Section 3.
 A partition port lies on a path of one clk period between a register at the
 top and a register in the partition. The budget is the part spent outside the
 partition. It must cover what the top needs, and leave the partition what it
-needs inside, both within 666.7 ps less 20 ps of uncertainty. The terms used
-below are estimates at the slow corner, not measured on a layout.
+needs inside, both within 666.7 ps less 20 ps of uncertainty. The terms below
+are taken at the slow corner from the flat delay terms of the routed design
+(runs c12 and t28), for the floorplan with one station beside each row.
 
 ==============================================  ========  ===================================================
 Term                                            Value     Basis
 ==============================================  ========  ===================================================
-register clock to output                        110 ps    SDFHx1 into 3 to 6 fF, 97 to 118 ps, with 5% derate
-buffered wire on M4 to M7                       50 ps     per 100 um, layer RC of the platform with BUFx4
-top port buffer                                 25 ps     BUFx4 at the slow corner
-clock alignment between the levels              30 ps     window of port registers around the mean on ASAP7
+register clock to output                        110 ps    SDFHx1 with its output inverter, 64 to 109 ps
+repeated wire along the spine                   1.6 ps    per um, a station register over four partitions,
+                                                          288 ps for 177 um (run c12)
+top port buffer                                 34 ps     BUFx3, 18 to 34 ps
+clock alignment between the levels              10 ps     the rows' offset from the top's registers at SS
+                                                          that the clock balance leaves (runs t28, r02)
 register setup                                  30 ps
 ==============================================  ========  ===================================================
 
-The spine-edge inputs come from the station and throttle registers in the
-spine, up to 200 um from the partition's pin, and reach the input registers of
-all four slice bands. The spine-edge outputs go to the station registers over
+The spine-edge inputs come from the station of the partition's row and from
+its throttle, both in the spine beside the row, at most 90 um along the spine
+and 26 um across it from the partition's pin, and reach the input registers of
+all four slice bands. The spine-edge outputs go back to the same station over
 the same distance. The outer-edge ports meet the top's slice ports in the strip
 beside the partition, where the specification's 330 ps applies after the port
 buffer. The scan pins are wired to the top's test pins on the north edge, up to
@@ -193,28 +197,37 @@ The derivation for each group is given below, with times in picoseconds.
 ==========  ====================  ======  ======  =====================  ===========  ==========
 Group       Needed outside        Budget  Left    Needed inside          Spare out    Spare in
 ==========  ====================  ======  ======  =====================  ===========  ==========
-spine in    110 + 100 + 30 = 240  333     313.7   90 + 30 = 120          93           194
-spine out   100 + 30 + 30 = 160   333     313.7   110 + 50 = 160         173          154
-outer out   330 + 25 + 30 = 385   390     256.7   110 + 50 = 160         5            97
-outer in    330 + 25 + 30 = 385   390     256.7   50 + 30 = 80           5            177
-scan        50 + 380 + 30 = 460   460     186.7   110 + 50 = 160         0            27
+spine in    110 + 186 + 10 = 306  333     313.7   278.9 (run p17)        27           34.8
+spine out   186 + 30 + 10 = 226   333     313.7   213.7 (run p17)        107          100.0
+outer out   330 + 34 + 10 = 374   390     256.7   199.7 (run p17)        16           57.0
+outer in    330 + 34 + 10 = 374   390     256.7   220.3 (run p17)        16           36.4
+scan        50 + 380 + 10 = 440   460     186.7   181.4 (run p17)        20           5.3
 shift       2000 + 1000 = 3000    3000    6980    as above               0            large
 ==========  ====================  ======  ======  =====================  ===========  ==========
 
-Needed outside is the launching register and spine wire with alignment (spine
-in), the spine wire with setup and alignment (spine out), or the
-specification's 330 ps with the port buffer and alignment (outer edge). For the
-scan pins it is the top's 50 ps, 760 um of wire and alignment. Needed inside is
-the wire to or from the farthest register of the group (180 um across the four
-slice bands for the spine inputs, 100 um elsewhere) with setup or clock to
-output. Left is the period less the budget and the uncertainty.
+Needed outside is the launching register and 116 um of repeated spine wire
+with alignment (spine in), the same wire with setup and alignment (spine out),
+or the specification's 330 ps with the port buffer and alignment (outer edge).
+For the scan pins it is the top's 50 ps, 760 um of wire and alignment. Needed
+inside is what the partition's own timing sign-off measured at its ports (run
+p17), and Left is the period less the budget and the uncertainty. The derived
+budgets are those that the partition was closed on, so the partition keeps
+its constraints.
 
-The spine-edge budgets are half the period, which leaves both sides a margin. The outer-edge budgets
-give the top only the margin of rounding up, because the specification's
-330 ps is fixed and the top's own part there is a buffer and a few micrometres
-of wire. The scan budgets hold only if each chain starts and ends within about
-100 um of its pins, which the chain stitching must respect. In shift mode the
-partition allows the top's 2.0 ns plus 1.0 ns for the wire across the die.
+One term is left out of the needed outside parts, because it depends on the
+clock rather than on the floorplan: hold cells at the top. The 5% derate on
+each side of the clock path that the top's port reference and a partition
+register do not share asks the boundary paths for about 15 ps of hold at FF,
+more where the rows arrive after the top's registers at FF, and the top's
+repair places the cells for it outside the partition, at up to 58 ps at SS on
+one bus_data path and 36 ps on the credit inputs (run t28). Outer-edge
+budgets of 400 ps that take these cells were laid out at the partition (run
+p18), but the top on that partition settled with its rows 17 ps early at SS
+and missed flat setup on an output that the top times alone (runs t29, t30),
+so the budgets above stand. The scan budgets hold only if each chain starts
+and ends within about 100 um of its pins, which the chain stitching
+respects. In shift mode the partition allows the top's 2.0 ns plus 1.0 ns
+for the wire across the die.
 
 The budgets count from the partition's reference register, which its
 constraints take at the mean clock arrival of its registers. Flat timing of
@@ -225,44 +238,39 @@ up to its early arrival for an output. The part inside is the period less
 the uncertainty, the budget and the worst slack at the partition's own
 ports in its timing sign-off. Both are given below for every port group of
 the partition, at SS in the func mode, in picoseconds. The outside part
-comes from run c11 (top of run t24, partition of run p17, both read with the
-sign-off command's extraction), the inside part from run p17.
+comes from the release run r02 (both levels read with the sign-off command's
+extraction), with that of release 1.0 (run c11) beside it, and the inside
+part from run p17, whose layout run r02 built again.
 
-==================  ======  ============  ===========  =============  ==========
-Group               Budget  Outside, c11  Flat slack   Inside, p17    Verdict
-==================  ======  ============  ===========  =============  ==========
-spine-edge inputs   333     434.4         5.1          278.9          over
-spine-edge outputs  333     276.1         99.5         213.7          within
-outer-edge outputs  390     406.9         10.9         199.7          over
-credit inputs       390     402.6         15.9         220.3          over
-scan inputs         460     340.9         116.9        181.4          within
-scan outputs        460     299.7         134.4        155.2          within
-test inputs         3000    not timed     not timed    (shift only)   not judged
-==================  ======  ============  ===========  =============  ==========
+==================  ======  ===========  ===========  ===========  =============  ==========
+Group               Budget  Outside 1.0  Outside r02  Flat slack   Inside, p17    Verdict
+==================  ======  ===========  ===========  ===========  =============  ==========
+spine-edge inputs   333     434.4        338.3        101.9        278.9          over
+spine-edge outputs  333     276.1        169.1        199.1        213.7          within
+outer-edge outputs  390     406.9        374.8        31.0         199.7          within
+credit inputs       390     402.6        388.8        21.4         220.3          within
+scan inputs         460     340.9        306.0        119.0        181.4          within
+scan outputs        460     299.7        253.2        175.2        155.2          within
+test inputs         3000    not timed    not timed    not timed    (shift only)   not judged
+==================  ======  ===========  ===========  ===========  =============  ==========
 
 The partition has no occupancy ports, since the top turns the slice
 occupancy into the throttle inputs, which are spine-edge inputs. The test
 inputs (scan_en, test_mode, mbist_mode) are held by case analysis in the
 func and mbist modes, and flat timing's shift groups leave them out, so
-their budget is not judged. In shift mode every other port keeps its
-3,000 ps (2,291.1 ps outside at most, run c11).
+their budget is not judged.
 
-Every flat path keeps its slack, but the top takes more than the estimated
-budgets on the spine inputs (the data bus and the way mask cross the spine
-to the farthest pair), the slice outputs and the credit inputs, and flat
-timing fails on that alone (Open items in the README). Budgets taken from
-an earlier flat measurement (345 ps for the control inputs, 430 for
-bus_data, 400 for cfg_way_mask, 450 for the slice outputs) were laid out
-and signed off at the partition (run p15), but the top could not then be
-closed on its views, whose clock was placed by the flow's extraction: the
-credit inputs kept a window of a few picoseconds between setup at SS and
-hold at FF, and five of them missed setup by up to 4.3 ps at sign-off
-(runs t17 to t22). The estimated budgets therefore stand.
-
-All budgets have a minimum of 0, so hold at every port is checked as if the
-data changed right at the clock edge. The budgets are written as port limits in
-the partition's sign-off configuration and checked against the constraint files
-by every sign-off run.
+The spine-edge inputs of the stations, the way mask and the throttles now
+meet their budget with 24 to 45 ps to spare (309.2 and 287.9 ps), because
+the layout bounds clock to output and wire into the spine-edge pins to
+310 ps (the budget less 5 ps of alignment and 18 ps for the difference
+between the flow's extraction and sign-off's). One bus_data path misses by
+5.3 ps: the repair after the bound placed two hold cells on it (57.7 ps at
+SS), which the rows' late clock at FF asks for (Open items in the README).
+Budgets taken from an earlier flat measurement (345 ps for the control
+inputs, 430 for bus_data, 400 for cfg_way_mask, 450 for the slice outputs)
+were laid out and signed off at the partition (run p15), but the top could
+not then be closed on its views (runs t17 to t22).
 
 6 Margin against flat timing
 ============================
@@ -296,12 +304,31 @@ registers, of which the partitions hold 96%, and these arrive before the
 top's own registers. The slice outputs add the spread of the partition's own
 clock tree, which the view reduces to one arc.
 
+In release 1.1 the views are written from the sign-off command's extraction
+of each corner, and the rows hang on one trunk with the partition lead gone.
+The errors at the worst flat port of each group are then as below (run r02,
+build/stash_bridge/flat/after/model_error.txt).
+
+================  ======  ===========  ==========  =====  ==============
+Group             Check   Flat slack   Views       Error  Range
+================  ======  ===========  ==========  =====  ==============
+slice outputs     setup   31.0         35.7        +4.7   -43.8 to +4.9
+credit inputs     setup   21.4         12.5        -8.9   -10.0 to -8.9
+link inputs       setup   31.0         22.1        -8.9   -9.0 to +47.8
+slice outputs     hold    17.5         24.2        +6.7   -26.2 to +7.2
+credit inputs     hold    12.6         6.1         -6.5   -6.5 to -5.6
+================  ======  ===========  ==========  =====  ==============
+
+The shift on the inputs into the top's own registers is now 9 ps at SS and
+6.4 ps at FF, with the other sign, because the partitions' registers arrive
+about 10 ps before the top's at SS and 13 ps after them at FF (Section 5).
+
 A uniform margin in the flow's constraints would have to cover the widest
 range, over 40 ps on the slice outputs, and cost setup on every path. The
 top's last layout stage therefore reads the flat slack of each port itself
 (top_port_slack.tcl, every mode at SS and FF) and repairs each port to a
 flat margin of 3 ps (ECO_FLAT_MARGIN). Hold buffers come off the slice
-outputs where flat hold keeps the margin without them, and the inputs that
+outputs, and off input paths, where flat hold keeps the margin without them, and the inputs that
 miss flat hold get one delay cell behind their input buffer where setup on
 the views keeps 10 ps. The 3 ps covers the difference between the stage's
 own estimate of a removed or added cell and the extraction that follows,

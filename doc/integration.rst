@@ -90,7 +90,10 @@ constraints and in those under which the timing views were written
 AO22 and are not glitch-free, so test_mode and mbist_mode may change only while
 the bridge is idle, and test_mode only while both resets are asserted
 (Interface, section 9). The top drives the partitions' clk pins from a trunk of
-its own, aimed 15 ps ahead of the spine registers.
+its own with arms of equal length to the four rows, balanced on flat arrivals
+of both levels at SS and FF. In release 1.1 the partitions' registers arrive
+9 to 11 ps before the top's at SS and 13 to 14 ps after them at FF (run r02),
+against the aim of 5 ps in Specification, section 5.
 
 3 Reset sequencing
 ==================
@@ -319,28 +322,75 @@ the views and in flat timing.
 ``make handoff`` builds both levels, writes the top's views, extracts both
 levels with the sign-off command's parasitics stage, and collects the files
 below in ``build/handoff/``, those of a level in a folder named stash_partition
-or stash_bridge. No run of the target is recorded yet.
+or stash_bridge. Run r02 records the target on the release layouts.
 
-=================================  ====================================================
-File                               Content
-=================================  ====================================================
-``<level>.gds``                    layout, the top's with the partition's stream merged
-``<level>.lef``                    abstract, the partition's with its M6 bands open
-``<level>_SS.lib``, TT, FF         timing views (section 9)
-``<level>.v``                      final netlist
-``<level>_SS.spef``, TT, FF        parasitics from the sign-off command's extraction of
-                                   each corner
-``<level>_func.sdc``, shift,       mode constraints, with the common and budget files
-mbist                              that they source (and the top's crossings file)
-``dependencies.txt``               files that the constraints source by installed path
-                                   (the sign-off command's SDC helper), with size and
-                                   SHA-256
-``manifest.txt``                   every hand-off file with its size and SHA-256
-=================================  ====================================================
+==========================================  ====================================================
+File                                        Content
+==========================================  ====================================================
+``<level>.gds``                             layout, the top's with the partition's stream merged
+``<level>.lef``                             abstract, the partition's with its M6 bands open
+``<level>_SS.lib``, TT, FF                  timing views (section 9)
+``<level>.v``                               final netlist
+``<level>_SS.spef``, TT, FF                 parasitics from the sign-off command's extraction of
+                                            each corner
+``<level>_func.standalone.sdc``, shift,     stand-alone mode constraints, one file a mode
+mbist                                       (section 10.1)
+``<level>_func.sdc``, shift, mbist          sign-off mode constraints, with the common and budget
+                                            files that they source (and the top's crossings file)
+``dependencies.txt``                        files that the sign-off constraints source by
+                                            installed path (the sign-off command's SDC helper),
+                                            with size and SHA-256
+``manifest.txt``                            every hand-off file with its size and SHA-256
+==========================================  ====================================================
 
 The target then reads the hand-off back with ``checks/handoff_check.py``, which
 fails on a missing file, corner, cell or pin, on a file that differs from its
 manifest entry, on pins that differ between the abstract, the views, the
-netlist and the stream, and on a closed M6 band. To show that the check can
-fail, the target runs it again on a copy of the partition whose abstract lacks
-pin scan_en, and fails unless the check rejects that copy for the missing pin.
+netlist and the stream, on a closed M6 band, and on stand-alone constraints
+that do not stand alone or differ from the sign-off set. To show that the
+check can fail, the target runs it again on a copy of the partition whose
+abstract lacks pin scan_en, whose functional stand-alone file sources the
+SDC helper and whose shift stand-alone file lacks its clock, and fails unless
+the check rejects that copy for each of the three.
+
+10.1 Mode constraints
+---------------------
+
+The stand-alone files are meant for chip integration. They need no file
+besides the netlist and the libraries, so dependencies.txt does not apply to
+them. Each is written by the timer that sign-off uses (OpenROAD), in a session
+of its own that reads the kit's libraries and the hand-off's views, netlist
+and parasitics at all three corners, then the sign-off file of the mode, and
+writes the constraints out with ``write_sdc``. They hold the clocks, their
+uncertainty, case analysis, derates (the register files' included), drivers,
+loads, input and output delays and exceptions of the sign-off set, in the
+libraries' units (ps, fF). Every clock is propagated, as at sign-off.
+
+The sign-off set stays the reference, because the stand-alone files differ
+from it in the points below.
+
+* The port budgets of the sign-off set count from a reference register that
+  the SDC helper chooses near the mean clock arrival when the file is read.
+  In the stand-alone files that register is written out by name, chosen once
+  for all three corners, whereas sign-off reads each corner in a session of
+  its own and may choose another register at each. The target logs how far
+  the written register lies from the mean at each corner (lines REFERENCE in
+  ``build/handoff.logs/<level>_<mode>.write.log``). After any change to a
+  level's clock tree the files must be written again.
+* The condition on SDC_NO_DRIVERS in the partition's common file is resolved
+  with the variable unset, so every input keeps its driving cell.
+* The derates of the register files name their libraries
+  (``fakeregfile_64x64/fakeregfile_64x64``), so the chip's session must read
+  the kit's register file views under those names. The line of each derate
+  is repeated once for each corner's library.
+* Comments are not written, so the reasons for each exception and case
+  analysis are found in the sign-off set and in Constraints and port budgets,
+  section 3.
+
+The check reads each stand-alone file without parasitics in a session where
+any ``source`` command is an error. It fails on a ``source`` line, on a call
+of the helper, on any warning (an object not found among them), and on a
+clock, period or count of input and output delays that differs from the
+sign-off set as the timer reads it. Any other line that differs between the
+two also fails, as does a file that the timer writes differently after
+reading it back.
