@@ -73,3 +73,4 @@ p18,2026-12-23,4a59fdd,stash_partition,sign-off timing,3.9,0.0,3.2,0,,,,"partiti
 t29,2026-12-23,4a59fdd+,stash_bridge,flat stage,-35.9,-35.9,-11.0,0,,,,"partition of p18, offset at FF weighed 1.8: rows -14.4 to -18.4 ps SS and +10.6 to +12.3 ps FF; outer out 383.0 and outer in 391.7 ps within 400; spine in 349.6 ps over 333; mbist_fail -35.9 ps setup, shift hold -11.0 ps; two faults of the balance found and fixed on the way (trim ahead of the trunk, SLVT BUFx2 not removable)"
 t30,2026-12-23,4d5d7fc,stash_bridge,flat stage,-32.0,-32.0,-6.2,0,,,,"partition of p18, offset at FF weighed 1.0, SLVT BUFx2 removable, register tree on SLVT BUFx12f only: rows -17.3 ps SS and +16.1 ps FF; mbist_fail -32.0 ps setup and an occupancy input -6.2 ps hold against the flat reference; spine in 350.8 ps; a clean release run of 4d5d7fc reproduced it round for round and was stopped"
 r02,2026-12-23,4a727e9,both,release,0.0,0.0,3.1,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 71 min: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included); scan shift, four-state and MBIST simulations pass; make handoff passes (12 min 35 s); flat timing fails: setup met, hold -2.0 ps (func FF) and -2.1 ps (shift FF) on ring registers, spine in 338.3 ps against 333, rows -9.2 to -11.1 ps SS and +12.7 to +14.1 ps FF from the top registers; 335,198 cells (8 x 37,561 and 34,710), 3,061 hold buffers at the top"
+ci03,2026-12-23,4a727e9,both,ci,0.0,0.0,3.1,0,0,,,".ci/run from a fresh clone with an empty HOME, alone on the machine: pass in 1,435 s (23.9 min); the partition routed stages and equivalence run beside the top layout, and the flat stage skips its measurement after the repair"

@@ -58,8 +58,9 @@ Closed: specification, interface, design review, protocol models, reference
 model, RTL, testbench with its goals, constraints of both levels in all three
 modes, both floorplans, grids, scan, clock trees, routing with no overflow
 and no router violation, GDS and hand-off views of both levels, every check
-of the sign-off command at both levels, and flat timing's setup in every
-mode at SS and FF.
+of the sign-off command at both levels, flat timing's setup in every mode at
+SS and FF, and CI, which passed in 23.9 minutes from a fresh clone of commit
+4a727e9 with an empty HOME (run ci03), against its aim of 30.
 
 Open (details in `signoff/pending` and `runs/`):
 
@@ -83,7 +84,6 @@ Open (details in `signoff/pending` and `runs/`):
   asks of the top (Constraints, section 5); budgets of 400 ps that take them
   were laid out at the partition (run p18) and given up with the balance of
   runs t29 and t30;
-- CI (`.ci/run`): @CI_LINE@;
 - the mutant of rtl/sp_bist_engine.sv line 146 is caught only by an extra
   bench of the partition, which the release bars do not count, and three
   mutants are argued equivalent without a kept proof (run m01);
@@ -167,7 +167,7 @@ SIGNOFF PASS counts as signed off.
 | `make test` | what CI runs: reference model and check tests, lock, design, bench, mutants and coverage at both levels, both levels from RTL through routing, ECO and the repair against flat timing, early sign-off, floorplan and SLVT checks, slack and routing sign-off of the routed layouts, equivalence proofs |
 | `make route` | both levels from RTL to the routed, repaired GDS |
 | `make -j2 signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks: scan shift, four-state and MBIST netlist simulations and flat timing |
-| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, mode SDC, manifest), read back into the timer and the layout viewer, and the same check seen to fail on a partition LEF without one pin |
+| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the sign-off mode SDC and stand-alone mode SDC written by the timer, manifest), read back into the timer and the layout viewer, and the same check seen to fail on a partition copy with a LEF without one pin, a stand-alone SDC that sources a file and one without its clock |
 | `make model` | the protocol models (Debian package rumur; outside CI) |
 
 `build/` holds every generated file and is never committed.
