@@ -76,7 +76,7 @@ No   Failing case                          Severity  Fix                        
                                                      centre
 19   If the row 1 station also drove the  low       relay station with registers  flat timing spine
      hop to rows 2 and 3, its partitions'            of its own above the row 1    input budgets
-     inputs would share a 363 um net                 station                       (runs c13, r02)
+     inputs would share a 363 um net                 station                       (runs t27, r02)
      with four loads, the case of run
      c12.
 20   The spine input spare is overstated  low       budgets derived again from    Constraints, section

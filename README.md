@@ -102,8 +102,8 @@ a station of its own (the flat delay terms of run c12, reviewed as findings
 
 | version | commit | partition | top | flat timing | run |
 |---|---|---|---|---|---|
-| 1.0 | 4a00842 (tag v1.0) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | fails on the partition budgets (434.4, 406.9, 402.6 ps against 333, 390, 390) | r01 |
-| 1.1 | 4a727e9 (tag v1.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: hold -2.0 and -2.1 ps, bus_data 338.3 ps against 333, clock arrivals 14 ps apart | r02 |
+| 1.0 | 4a00842 (its records tagged v1.0) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | fails on the partition budgets (434.4, 406.9, 402.6 ps against 333, 390, 390) | r01 |
+| 1.1 | 4a727e9 (its records tagged v1.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: hold -2.0 and -2.1 ps, bus_data 338.3 ps against 333, clock arrivals 14 ps apart | r02 |
 
 ## Targets and results
 
