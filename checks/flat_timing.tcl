@@ -287,15 +287,23 @@ foreach level {partition top} {
 # One clock arrival
 # ----------------------------------------------------------------------------
 
-# The mean register arrival of each partition copy against the mean of the
-# top's own registers, nominal (the derates would scale both), within 5 ps.
-# Runs last, since it drops the derates.
-set arrival_limit 5.0
-if {$propagated && $mode ne "shift"} {
-  unset_timing_derate
-  set sums [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
-    if {[string match "fakeregfile*" [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]} {
+# Each partition copy and each group of top registers against the mean of all
+# clk registers of both levels, nominal (the derates would scale them all),
+# within 5 ps. Runs last, since it drops the derates.
+source [file join [file dirname [info script]] .. flow scripts clock_groups.tcl]
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Clock pin arrivals of the edge-triggered registers of a clock, register
+# files left out, each with its cell's name
+proc register_arrivals {clock} {
+  global failures
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match "fakeregfile*" [get_property [get_lib_cells -of_objects $cell] name]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -304,32 +312,58 @@ if {$propagated && $mode ne "shift"} {
       incr failures
       continue
     }
-    set group [expr {[regexp {^(u_partition_[0-7])/} [get_full_name $pin] -> copy] ? $copy : "top"}]
+    lappend arrivals [get_full_name $cell] $arrival
+  }
+  return $arrivals
+}
+
+set arrival_limit  5.0
+set arrival_groups {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5
+                    u_partition_6 u_partition_7 south row_0 row_1 row_2 row_3 relay config}
+if {$propagated && $mode ne "shift"} {
+  unset_timing_derate
+
+  # Registers by partition copy or by group of top registers
+  set sums [dict create]
+  foreach {name arrival} [register_arrivals clk] {
+    set group [expr {[regexp {^(u_partition_[0-7])/} $name -> copy] ? $copy : [clock_group $name]}]
     dict lappend sums $group $arrival
+    dict lappend sums all $arrival
   }
-  proc mean_of {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  }
-  if {![dict exists $sums top]} {
-    puts "ERROR no top registers on clk"
+  set ring [dict values [register_arrivals ring_clk]]
+
+  if {![dict exists $sums all]} {
+    puts "ERROR no registers on clk"
     incr failures
   } else {
-    set top_mean [mean_of [dict get $sums top]]
+    set all_mean [mean_of [dict get $sums all]]
     puts ""
-    puts [format "Clock arrivals (%s, %s, nominal): top registers %.1f ps" $mode $corner $top_mean]
-    for {set p 0} {$p < 8} {incr p} {
-      if {![dict exists $sums u_partition_$p]} {
-        puts "ERROR no registers in u_partition_$p"
+    puts [format "Clock arrivals (%s, %s, nominal) against the mean of all %d clk registers, ps" \
+      $mode $corner [llength [dict get $sums all]]]
+    puts [format "%-14s %9s %8s %8s  %s" group registers mean offset verdict]
+    foreach group $arrival_groups {
+      if {![dict exists $sums $group]} {
+        puts "ERROR no clk registers in $group"
         incr failures
         continue
       }
-      set offset [expr {[mean_of [dict get $sums u_partition_$p]] - $top_mean}]
+      set values [dict get $sums $group]
+      set offset [expr {[mean_of $values] - $all_mean}]
       set met [expr {abs($offset) <= $arrival_limit}]
       if {!$met} {
         incr failures
       }
-      puts [format "  u_partition_%d %+6.1f ps  %s" $p $offset [expr {$met ? "within" : "APART"}]]
+      puts [format "%-14s %9d %8.1f %+8.1f  %s" $group [llength $values] [mean_of $values] $offset \
+        [expr {$met ? "within" : "APART"}]]
     }
+    if {![llength $ring]} {
+      puts "ERROR no registers on ring_clk"
+      incr failures
+    } else {
+      puts [format "%-14s %9d %8.1f %+8.1f  %s" ring [llength $ring] [mean_of $ring] \
+        [expr {[mean_of $ring] - $all_mean}] "not judged"]
+    }
+    puts [format "Top clock insertion (clk, %s, %s): %.1f ps" $mode $corner $all_mean]
   }
 }
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_arrivals.tcl
-# Register clock arrivals by partition copy and top unit
+# Register clock arrivals by partition copy and top group
 # ============================================================================
 
 set corner $::env(FLAT_CORNER)
@@ -27,32 +27,49 @@ unset_timing_derate
 # Groups
 # ----------------------------------------------------------------------------
 
-# Edge-triggered registers of clk, macros left out, by partition copy or by
-# the top unit that holds them
+source [file join [file dirname [info script]] clock_groups.tcl]
+
+# Clock pin arrivals of the edge-triggered registers of a clock, register
+# files left out, each with its cell's name
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks $clock]] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match "fakeregfile*" [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      puts "ERROR no clock arrival at [get_full_name $pin]"
+      exit 1
+    }
+    lappend arrivals [get_full_name $cell] $arrival
+  }
+  return $arrivals
+}
+
+# Registers of clk by partition copy or by group of top registers, and those
+# of ring_clk apart
 set groups [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match "fakeregfile*" [get_property [get_lib_cells -of_objects $cell] name]]} {
-    continue
-  }
-  set name [get_full_name $pin]
+foreach {name arrival} [register_arrivals clk] {
   if {[regexp {^(u_partition_[0-7])/} $name -> copy]} {
-    set group $copy
-  } elseif {[regexp {^(u_[a-z_]+?)(_[0-9])?\.} $name -> unit index]} {
-    set group "top $unit$index"
+    dict lappend groups $copy $arrival
   } else {
-    set group "top other"
+    dict lappend groups [clock_group $name] $arrival
+    dict lappend groups top $arrival
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    puts "ERROR no clock arrival at $name"
+  dict lappend groups all $arrival
+}
+dict set groups ring [dict values [register_arrivals ring_clk]]
+
+set copies     {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5
+                u_partition_6 u_partition_7}
+set top_groups {south row_0 row_1 row_2 row_3 relay config}
+set reported   [list all top ring {*}$copies {*}$top_groups]
+foreach group $reported {
+  if {![dict exists $groups $group] || ![llength [dict get $groups $group]]} {
+    puts "ERROR no registers in $group"
     exit 1
-  }
-  dict lappend groups $group $arrival
-  if {[string match "top *" $group]} {
-    dict lappend groups "top, all registers" $arrival
-  } else {
-    dict lappend groups "partitions, all registers" $arrival
   }
 }
 
@@ -60,39 +77,25 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-set reference [mean [dict get $groups "top, all registers"]]
+set reference [mean [dict get $groups all]]
 puts ""
 puts "Register clock arrivals ($corner, nominal, sign-off extraction), ps"
-puts [format "%-28s %7s %8s %8s %8s %9s" group count mean min max "from top"]
-foreach group [lsort [dict keys $groups]] {
+puts [format "%-14s %7s %8s %8s %8s %9s" group count mean min max "from all"]
+foreach group $reported {
   set values [dict get $groups $group]
-  puts [format "%-28s %7d %8.1f %8.1f %8.1f %+9.1f" $group [llength $values] [mean $values] \
+  puts [format "%-14s %7d %8.1f %8.1f %8.1f %+9.1f" $group [llength $values] [mean $values] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[mean $values] - $reference}]]
 }
-# The ring registers against the same reference; in shift mode the scan
-# clock drives both trees
-set ring {}
-foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks ring_clk]] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-    lappend ring $arrival
-  }
-}
-if {![llength $ring]} {
-  puts "ERROR no ring_clk registers"
-  exit 1
-}
-puts [format "%-28s %7d %8.1f %8.1f %8.1f %+9.1f" "ring registers (ring_clk)" [llength $ring] [mean $ring] \
-  [tcl::mathfunc::min {*}$ring] [tcl::mathfunc::max {*}$ring] [expr {[mean $ring] - $reference}]]
 
-# Means for the top's clock balance
+# Means and counts for the top's clock balance
 if {[info exists ::env(ARRIVALS_OUT)]} {
   set stream [open $::env(ARRIVALS_OUT).part w]
-  puts $stream "# group mean_ps ($corner, nominal)"
-  puts $stream [format "top %.2f" $reference]
-  puts $stream [format "ring %.2f" [mean $ring]]
-  for {set copy 0} {$copy < 8} {incr copy} {
-    puts $stream [format "u_partition_%d %.2f" $copy [mean [dict get $groups u_partition_$copy]]]
+  puts $stream "# group mean_ps, then group_count registers ($corner, nominal)"
+  foreach group $reported {
+    puts $stream [format "%s %.2f" $group [mean [dict get $groups $group]]]
+  }
+  foreach group [list {*}$copies {*}$top_groups] {
+    puts $stream [format "%s_count %d" $group [llength [dict get $groups $group]]]
   }
   close $stream
   file rename -force $::env(ARRIVALS_OUT).part $::env(ARRIVALS_OUT)
