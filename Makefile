@@ -13,7 +13,7 @@ TOP        = stash_bridge
 LEVEL_MAKE = $(MAKE) --no-print-directory -f tools/tools.mk
 TOP_MAKE   = $(MAKE) --no-print-directory -f flow/stash_bridge/top.mk
 
-.PHONY: all test ci model reference bench mutants kit routed-partition routed-top equivalence-partition equivalence-top \
+.PHONY: all test ci model reference bench mutants mutant-proofs kit routed-partition routed-top equivalence-partition equivalence-top \
         partition-place partition-route top-place top-route place route \
         early floorplan-check vt-share routed own-checks equivalence signoff signoff-partition signoff-top \
         handoff clean
@@ -38,6 +38,10 @@ bench:
 mutants: bench
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(JOBS) --only mutants,coverage --out $(BUILD)/signoff/$(PARTITION).mutants
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(JOBS) --only mutants,coverage --out $(BUILD)/signoff/$(TOP).mutants
+
+# Surviving mutants proved equal to the RTL, and neighbours that must be refuted
+mutant-proofs:
+	$(MAKE) --no-print-directory -f tools/mutants.mk mutant-proofs
 
 # Protocol models, outside CI
 model:
@@ -198,7 +202,7 @@ handoff: | $(BUILD)/$(TOP)/out/final.def
 # Three streams side by side (make -j3 ci): the sources' checks, mutants and
 # the layout with its checks
 ci: export FLAT_AFTER = 0
-ci: reference bench mutants route early floorplan-check vt-share routed equivalence
+ci: reference bench mutants mutant-proofs route early floorplan-check vt-share routed equivalence
 
 # Every level from a clean checkout to GDS, then the whole sign-off and the
 # project's own checks. With make -j2 the partition's sign-off runs beside the
@@ -213,6 +217,7 @@ signoff-top: top-route signoff-partition
 
 signoff: signoff-partition signoff-top
 	$(MAKE) --no-print-directory -f tools/checks.mk checks
+	$(MAKE) --no-print-directory -f tools/mutants.mk mutant-proofs
 
 test: ci
 

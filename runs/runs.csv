@@ -64,7 +64,7 @@ r01,2026-12-22,4a00842,both,release,0.0,0.0,1.2,0,0,,,"make -j2 signoff JOBS=6 S
 r01rel,2026-12-22,4a00842,both,release bars,0.0,0.0,1.2,0,0,,,"signoff run --release on the layouts of r01, each level a whole run at -j 4: partition SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks, levels and record included)"
 ci02,2026-12-22,429e53b,both,ci,0.0,0.0,14.9,0,0,,,".ci/run from a fresh clone with an empty HOME: pass in 1,895 s beside the top's release-bar run; routed layouts judged for parasitics, slack and routing only"
 c12,2026-12-23,4a00842,both,flat breakdown,,,,,,,,"delay terms of the worst boundary path of each port group, flat on sign-off extraction of r01 layouts: spine inputs spend 188 to 288 ps (SS) in repeater chains of one station register over four partitions; slice outputs and credit inputs 75.9 and 52.5 ps in hold cells; rows arrive -32.8 to +2.1 ps (SS) and -41.0 to +12.3 ps (FF) from the top registers"
-m01,2026-12-23,uncommitted,both,bench and mutants,,,,,,,,"tests for the six surviving mutants of r01: three caught (field hold on slice ports, March row order, partition bench for bist_done), three argued equivalent; --only bench,mutants: partition 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20"
+m01,2026-12-23,bca81b4,both,bench and mutants,,,,,,,,"tests for the six surviving mutants of r01: three caught (field hold on slice ports, March row order, partition bench for bist_done), three argued equivalent; --only bench,mutants: partition 29 of 30 and 20 of 20, top 28 of 30 and 20 of 20"
 t25,2026-12-23,71ea2a7,stash_bridge,sign-off rounds,-189.5,,,0,,,,"stations a row, relay station, equal-arm trunk: rows within 2.6 ps of each other but +55 ps at SS and FF from the top registers; with the register tree on an arm, +16 to +22 ps SS and -9 to -13 ps FF; the asynchronous inputs' bound counted the tree's insertion (rst_n -178.5 ps); both layouts stopped"
 t26,2026-12-23,7d2c13d,stash_bridge,flat stage,-15.3,-357.7,-44.3,0,,,,"two-corner balance on flat arrivals: rows +5.2 to +9.4 SS before round 2, -20.7 to -24.5 SS and -7.1 to -9.3 FF after (cells added at the chain end); flat timing spine in 374.8, outer out 398.6, outer in 407.4 ps; six repeaters in 116 um because the views leave the top more than the budget; shift hold -44.3 ps ring to main"
 t27,2026-12-23,7d2c13d+,stash_bridge,flat stage,-48.2,-8669.3,-7.1,0,,,,"flow bound of 310 ps into the spine-edge pins: spine in 297.1/296.5/282.0 ps against 333; rows -3.4 to +6.0 ps SS and -7.4 to +3.5 ps FF from the top registers, but insertion 754 ps SS and 484 ps FF; outer out 417.6 and outer in 428.5 ps with 75 to 81 ps of hold cells; credit inputs -48.2 ps flat setup"
@@ -74,3 +74,5 @@ t29,2026-12-23,4a59fdd+,stash_bridge,flat stage,-35.9,-35.9,-11.0,0,,,,"partitio
 t30,2026-12-23,4d5d7fc,stash_bridge,flat stage,-32.0,-32.0,-6.2,0,,,,"partition of p18, offset at FF weighed 1.0, SLVT BUFx2 removable, register tree on SLVT BUFx12f only: rows -17.3 ps SS and +16.1 ps FF; mbist_fail -32.0 ps setup and an occupancy input -6.2 ps hold against the flat reference; spine in 350.8 ps; a clean release run of 4d5d7fc reproduced it round for round and was stopped"
 r02,2026-12-23,4a727e9,both,release,0.0,0.0,3.1,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 71 min: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included); scan shift, four-state and MBIST simulations pass; make handoff passes (12 min 35 s); flat timing fails: setup met, hold -2.0 ps (func FF) and -2.1 ps (shift FF) on ring registers, spine in 338.3 ps against 333, rows -9.2 to -11.1 ps SS and +12.7 to +14.1 ps FF from the top registers; 335,198 cells (8 x 37,561 and 34,710), 3,061 hold buffers at the top"
 ci03,2026-12-23,4a727e9,both,ci,0.0,0.0,3.1,0,0,,,".ci/run from a fresh clone with an empty HOME, alone on the machine: pass in 1,435 s (23.9 min); the partition routed stages and equivalence run beside the top layout, and the flat stage skips its measurement after the repair"
+c13,2026-12-23,4a727e9,stash_partition,clock tree breakdown,,,,,,,,"partition clock tree of r02 by level on sign-off extraction, nominal: register insertion 192.6 ps SS and 121.5 ps FF (not 186.2/118.3 of p16), five BUFx12f levels balanced to the far corner from a pin 11.5 um from the south corner, wire 37.5 ps SS / 38.3 ps FF; far slice register files only 9.1 ps SS / 4.6 ps FF ahead of the register mean, so no register cut fits before that branch is rebuilt; SLVT swaps measured on the same parasitics, best fit about -23 ps SS / -7.5 ps FF with the branch rebuilt (estimate)"
+e08,2026-12-23,2be6179+,both,mutant equivalence,,,,,,,,"make mutant-proofs, 4 threads, 16 s: survivors 22 (sp_head.sv:93, queue head in a view of the address macro with at most 32 lines queued), 3 (sb_reset.sv:52) and 26 (sp_tracker.sv:45) proved equivalent from reset; three neighbours refuted as expected; partition main bench now checks bist_done on a partition beside the bridge, extra bench removed: mutants 29 of 30 and 20 of 20 by the main bench, mutant 28 caught by the mbist run"

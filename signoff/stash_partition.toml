@@ -89,17 +89,6 @@ lib   = { typical = "build/kit/fakeregfile_32x46.lib" }
 model = ["tb/models/fakeregfile_32x46.v"]
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-
-# The engine's result on the partition's own ports, which the top masks
-# because both partitions of a pair finish in the same cycle
-[[extra_bench]]
-top      = "stash_partition_bist_tb"
-files    = ["tests/stash_partition_bist_tb.sv"]
-plusargs = ["+test=bist_done"]
-
-# ----------------------------------------------------------------------------
 # Test logic
 # ----------------------------------------------------------------------------
 

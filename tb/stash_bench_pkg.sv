@@ -71,6 +71,15 @@ package stash_bench_pkg;
   // from the first macro write of the March
   localparam int MARCH_ORDER_ROWS = 24;
 
+  // Engine result on the partition beside the bridge: rows of its short
+  // March, cycles to done, cycles done must hold, cycles for a new March to
+  // clear it
+  localparam int PART_SLICES      = SB_PART_SLICES;
+  localparam int SIDE_ROWS        = 4;
+  localparam int SIDE_DONE_LIMIT  = 20;
+  localparam int SIDE_HOLD_CYCLES = 50;
+  localparam int SIDE_DROP_LIMIT  = 3;
+
   // Macro activity windows: settling after the last access, an idle
   // stretch, scan shift, and a March cut short by shift
   localparam int MACRO_SETTLE = 8;

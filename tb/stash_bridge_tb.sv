@@ -93,6 +93,70 @@ module stash_bridge_tb;
   );
 
   // ==========================================================================
+  // Partition beside the bridge
+  // ==========================================================================
+
+  // A partition of its own shows the engine's result at its ports. In the
+  // bridge both partitions of a pair finish in the same cycle, and the
+  // controller's AND of their results hides a done that does not hold.
+  logic                             side_clock_on;
+  logic                             side_clk;
+  logic                             side_rst;
+  logic                             side_bist_valid;
+  logic                             side_bist_write;
+  logic [5:0]                       side_bist_addr;
+  logic                             side_bist_value;
+  logic                             side_bist_last;
+  logic                             side_bist_done;
+  logic                             side_bist_fail;
+  logic [PART_SLICES-1:0]           side_queue_credit;
+  logic [15:0]                      side_scan_out;
+  logic [PART_SLICES-1:0]           side_slice_valid;
+  logic [PART_SLICES-1:0]           side_slice_last;
+  logic [PART_SLICES-1:0]           side_slice_alloc;
+  logic [PART_SLICES*TAG_BITS-1:0]  side_slice_tag;
+  logic [PART_SLICES*WAY_BITS-1:0]  side_slice_way_mask;
+  logic [PART_SLICES*ADDR_BITS-1:0] side_slice_addr;
+  logic [PART_SLICES*DATA_BITS-1:0] side_slice_data;
+
+  // Its clock runs only while its check does
+  assign side_clk = clk & side_clock_on;
+
+  stash_partition u_side_partition (
+    .clk                (side_clk),
+    .rst                (side_rst),
+    .bus_valid          (1'b0),
+    .bus_slice          (2'd0),
+    .bus_last           (1'b0),
+    .bus_addr           ('0),
+    .bus_data           ('0),
+    .cfg_way_mask       (WAY_MASK_DEFAULT),
+    .throttle           ('0),
+    .queue_credit       (side_queue_credit),
+    .bist_valid         (side_bist_valid),
+    .bist_write         (side_bist_write),
+    .bist_addr          (side_bist_addr),
+    .bist_value         (side_bist_value),
+    .bist_last          (side_bist_last),
+    .bist_done          (side_bist_done),
+    .bist_fail          (side_bist_fail),
+    .scan_in            ('0),
+    .scan_out           (side_scan_out),
+    .scan_en            (1'b0),
+    .test_mode          (1'b0),
+    .mbist_mode         (1'b1),
+    .slice_valid        (side_slice_valid),
+    .slice_last         (side_slice_last),
+    .slice_alloc        (side_slice_alloc),
+    .slice_tag          (side_slice_tag),
+    .slice_way_mask     (side_slice_way_mask),
+    .slice_addr         (side_slice_addr),
+    .slice_data         (side_slice_data),
+    .slice_credit_valid ('0),
+    .slice_credit_tag   ('0)
+  );
+
+  // ==========================================================================
   // Clocks and run control
   // ==========================================================================
 
@@ -1334,12 +1398,40 @@ module stash_bridge_tb;
   // Macro activity
   // ==========================================================================
 
-  // The register file models count clock edges and accesses per instance
+  // The register file models count clock edges and accesses per instance.
+  // Those of the partition beside the bridge report too, and are left out.
+  bit macro_in_bridge[$];
+  int bridge_macros;
+
+  function automatic bit in_bridge(int index);
+    string path;
+    string side;
+    bit    beside;
+    if (macro_in_bridge.size() != macro_activity_pkg::macro_path.size()) begin
+      side = "u_side_partition";
+      macro_in_bridge.delete();
+      bridge_macros = 0;
+      foreach (macro_activity_pkg::macro_path[i]) begin
+        path   = macro_activity_pkg::macro_path[i];
+        beside = 1'b0;
+        for (int k = 0; k + side.len() <= path.len(); k++)
+          if (path.substr(k, k + side.len() - 1) == side)
+            beside = 1'b1;
+        macro_in_bridge.push_back(!beside);
+        if (!beside)
+          bridge_macros++;
+      end
+    end
+    return macro_in_bridge[index];
+  endfunction
+
   function automatic bit macros_reporting();
-    if (macro_activity_pkg::macro_path.size() == MACROS)
+    if (macro_activity_pkg::macro_path.size() > 0)
+      void'(in_bridge(0));
+    if (bridge_macros == MACROS)
       return 1'b1;
-    report_error($sformatf("%0d register file models report their activity, not %0d",
-                           macro_activity_pkg::macro_path.size(), MACROS));
+    report_error($sformatf("%0d register file models of the bridge report their activity, not %0d",
+                           bridge_macros, MACROS));
     return 1'b0;
   endfunction
 
@@ -1347,7 +1439,8 @@ module stash_bridge_tb;
     int total;
     total = 0;
     foreach (macro_activity_pkg::macro_path[i])
-      total += macro_activity_pkg::reads[i] + macro_activity_pkg::writes[i];
+      if (in_bridge(i))
+        total += macro_activity_pkg::reads[i] + macro_activity_pkg::writes[i];
     return total;
   endfunction
 
@@ -1365,14 +1458,15 @@ module stash_bridge_tb;
       return;
     moving = 0;
     foreach (macro_activity_pkg::macro_path[i])
-      if (macro_activity_pkg::read_clocks[i] != 0 || macro_activity_pkg::write_clocks[i] != 0) begin
-        if (moving == 0)
-          first = $sformatf("%s with %0d read and %0d write clock edges, %0d reads and %0d writes",
-                            macro_activity_pkg::macro_path[i], macro_activity_pkg::read_clocks[i],
-                            macro_activity_pkg::write_clocks[i], macro_activity_pkg::reads[i],
-                            macro_activity_pkg::writes[i]);
-        moving++;
-      end
+      if (in_bridge(i))
+        if (macro_activity_pkg::read_clocks[i] != 0 || macro_activity_pkg::write_clocks[i] != 0) begin
+          if (moving == 0)
+            first = $sformatf("%s with %0d read and %0d write clock edges, %0d reads and %0d writes",
+                              macro_activity_pkg::macro_path[i], macro_activity_pkg::read_clocks[i],
+                              macro_activity_pkg::write_clocks[i], macro_activity_pkg::reads[i],
+                              macro_activity_pkg::writes[i]);
+          moving++;
+        end
     if (moving > 0)
       report_error($sformatf("%s: %0d macros clocked on an idle bridge, first %s", when, moving, first));
     else
@@ -1387,15 +1481,16 @@ module stash_bridge_tb;
       return;
     wrong = 0;
     foreach (macro_activity_pkg::macro_path[i])
-      if (macro_activity_pkg::reads[i] != 0 || macro_activity_pkg::writes[i] != 0 ||
-          macro_activity_pkg::read_clocks[i] < cycles - 1 || macro_activity_pkg::write_clocks[i] < cycles - 1) begin
-        if (wrong == 0)
-          first = $sformatf("%s with %0d reads, %0d writes, %0d read and %0d write clock edges",
-                            macro_activity_pkg::macro_path[i], macro_activity_pkg::reads[i],
-                            macro_activity_pkg::writes[i], macro_activity_pkg::read_clocks[i],
-                            macro_activity_pkg::write_clocks[i]);
-        wrong++;
-      end
+      if (in_bridge(i))
+        if (macro_activity_pkg::reads[i] != 0 || macro_activity_pkg::writes[i] != 0 ||
+            macro_activity_pkg::read_clocks[i] < cycles - 1 || macro_activity_pkg::write_clocks[i] < cycles - 1) begin
+          if (wrong == 0)
+            first = $sformatf("%s with %0d reads, %0d writes, %0d read and %0d write clock edges",
+                              macro_activity_pkg::macro_path[i], macro_activity_pkg::reads[i],
+                              macro_activity_pkg::writes[i], macro_activity_pkg::read_clocks[i],
+                              macro_activity_pkg::write_clocks[i]);
+          wrong++;
+        end
     if (wrong > 0)
       report_error($sformatf("shift for %0d cycles: %0d macros accessed or not clocked, first %s",
                              cycles, wrong, first));
@@ -1411,12 +1506,13 @@ module stash_bridge_tb;
       return;
     accessed = 0;
     foreach (macro_activity_pkg::macro_path[i])
-      if (macro_activity_pkg::reads[i] != 0 || macro_activity_pkg::writes[i] != 0) begin
-        if (accessed == 0)
-          first = $sformatf("%s with %0d reads and %0d writes", macro_activity_pkg::macro_path[i],
-                            macro_activity_pkg::reads[i], macro_activity_pkg::writes[i]);
-        accessed++;
-      end
+      if (in_bridge(i))
+        if (macro_activity_pkg::reads[i] != 0 || macro_activity_pkg::writes[i] != 0) begin
+          if (accessed == 0)
+            first = $sformatf("%s with %0d reads and %0d writes", macro_activity_pkg::macro_path[i],
+                              macro_activity_pkg::reads[i], macro_activity_pkg::writes[i]);
+          accessed++;
+        end
     if (accessed > 0)
       report_error($sformatf("%s: %0d macros accessed, first %s", when, accessed, first));
     else
@@ -1432,16 +1528,17 @@ module stash_bridge_tb;
       return;
     wrong = 0;
     foreach (macro_activity_pkg::macro_path[i])
-      for (int row = 0; row < macro_activity_pkg::macro_rows[i]; row++) begin
-        index = i * macro_activity_pkg::MAX_ROWS + row;
-        if (macro_activity_pkg::row_reads[index] != MARCH_ROW_READS ||
-            macro_activity_pkg::row_writes[index] != MARCH_ROW_WRITES) begin
-          if (wrong == 0)
-            first = $sformatf("%s row %0d with %0d reads and %0d writes", macro_activity_pkg::macro_path[i],
-                              row, macro_activity_pkg::row_reads[index], macro_activity_pkg::row_writes[index]);
-          wrong++;
+      if (in_bridge(i))
+        for (int row = 0; row < macro_activity_pkg::macro_rows[i]; row++) begin
+          index = i * macro_activity_pkg::MAX_ROWS + row;
+          if (macro_activity_pkg::row_reads[index] != MARCH_ROW_READS ||
+              macro_activity_pkg::row_writes[index] != MARCH_ROW_WRITES) begin
+            if (wrong == 0)
+              first = $sformatf("%s row %0d with %0d reads and %0d writes", macro_activity_pkg::macro_path[i],
+                                row, macro_activity_pkg::row_reads[index], macro_activity_pkg::row_writes[index]);
+            wrong++;
+          end
         end
-      end
     if (wrong > 0)
       report_error($sformatf("March: %0d macro rows not read %0d and written %0d times, first %s",
                              wrong, MARCH_ROW_READS, MARCH_ROW_WRITES, first));
@@ -1462,24 +1559,25 @@ module stash_bridge_tb;
       return;
     started = 0;
     wrong   = 0;
-    foreach (macro_activity_pkg::macro_path[i]) begin
-      written = 0;
-      for (int row = 0; row < macro_activity_pkg::macro_rows[i]; row++) begin
-        index = i * macro_activity_pkg::MAX_ROWS + row;
-        if (row == written && macro_activity_pkg::row_writes[index] == 1 &&
-            macro_activity_pkg::row_reads[index] == 0) begin
-          written++;
-        end else if (macro_activity_pkg::row_writes[index] != 0 || macro_activity_pkg::row_reads[index] != 0) begin
-          if (wrong == 0)
-            first = $sformatf("%s row %0d with %0d reads and %0d writes after rows 0 to %0d",
-                              macro_activity_pkg::macro_path[i], row, macro_activity_pkg::row_reads[index],
-                              macro_activity_pkg::row_writes[index], written - 1);
-          wrong++;
+    foreach (macro_activity_pkg::macro_path[i])
+      if (in_bridge(i)) begin
+        written = 0;
+        for (int row = 0; row < macro_activity_pkg::macro_rows[i]; row++) begin
+          index = i * macro_activity_pkg::MAX_ROWS + row;
+          if (row == written && macro_activity_pkg::row_writes[index] == 1 &&
+              macro_activity_pkg::row_reads[index] == 0) begin
+            written++;
+          end else if (macro_activity_pkg::row_writes[index] != 0 || macro_activity_pkg::row_reads[index] != 0) begin
+            if (wrong == 0)
+              first = $sformatf("%s row %0d with %0d reads and %0d writes after rows 0 to %0d",
+                                macro_activity_pkg::macro_path[i], row, macro_activity_pkg::row_reads[index],
+                                macro_activity_pkg::row_writes[index], written - 1);
+            wrong++;
+          end
         end
+        if (written > 0)
+          started++;
       end
-      if (written > 0)
-        started++;
-    end
     if (wrong > 0)
       report_error($sformatf("March up(w0): %0d macro rows out of ascending order, first %s", wrong, first));
     else if (started != PAIR_MACROS)
@@ -2332,12 +2430,100 @@ module stash_bridge_tb;
     checks_armed = 1'b1;
   endtask
 
+  // Inputs of the partition beside the bridge change a quarter period after
+  // its rising edge
+  task automatic side_cycle();
+    @(posedge side_clk);
+    #(period_ns * 0.25);
+  endtask
+
+  task automatic side_command(logic write, int row, logic value, logic last);
+    side_bist_valid = 1'b1;
+    side_bist_write = write;
+    side_bist_addr  = 6'(row);
+    side_bist_value = value;
+    side_bist_last  = last;
+    side_cycle();
+    side_bist_valid = 1'b0;
+    side_bist_last  = 1'b0;
+  endtask
+
+  // Short March: the background to a few rows from first_row up, then read
+  // back from row 0
+  task automatic side_march(logic value, int first_row);
+    for (int row = first_row; row < SIDE_ROWS; row++)
+      side_command(1'b1, row, value, 1'b0);
+    for (int row = 0; row < SIDE_ROWS; row++)
+      side_command(1'b0, row, value, row == SIDE_ROWS - 1);
+  endtask
+
+  task automatic side_expect_done(string when);
+    int waited;
+    waited = 0;
+    while (side_bist_done !== 1'b1 && waited < SIDE_DONE_LIMIT) begin
+      side_cycle();
+      waited++;
+    end
+    if (side_bist_done !== 1'b1)
+      report_error($sformatf("%s: bist_done not set %0d cycles after the last command", when, SIDE_DONE_LIMIT));
+    if (side_bist_fail !== 1'b0)
+      report_error($sformatf("%s: bist_fail %0d on fault-free macros", when, side_bist_fail));
+  endtask
+
+  task automatic side_expect_done_held(string when);
+    for (int i = 0; i < SIDE_HOLD_CYCLES; i++) begin
+      side_cycle();
+      if (side_bist_done !== 1'b1) begin
+        report_error($sformatf("%s: bist_done dropped %0d cycles after it was set, with no new command", when, i + 1));
+        return;
+      end
+    end
+    $display("%s: bist_done held for %0d cycles", when, SIDE_HOLD_CYCLES);
+  endtask
+
+  // The engine's done holds until its next command
+  task automatic check_side_engine();
+    side_rst        = 1'b1;
+    side_bist_valid = 1'b0;
+    side_bist_write = 1'b0;
+    side_bist_addr  = '0;
+    side_bist_value = 1'b0;
+    side_bist_last  = 1'b0;
+    @(negedge clk);
+    side_clock_on = 1'b1;
+    repeat (12) side_cycle();
+    side_rst = 1'b0;
+    repeat (4) side_cycle();
+    if (side_bist_done !== 1'b0 || side_bist_fail !== 1'b0)
+      report_error($sformatf("side partition after reset: bist_done %0d bist_fail %0d, expected 0",
+                             side_bist_done, side_bist_fail));
+
+    side_march(1'b0, 0);
+    side_expect_done("side partition, first March");
+    side_expect_done_held("side partition, first March");
+
+    // The first command of the next March clears done
+    side_command(1'b1, 0, 1'b1, 1'b0);
+    repeat (SIDE_DROP_LIMIT) side_cycle();
+    if (side_bist_done !== 1'b0)
+      report_error($sformatf("side partition: bist_done still set %0d cycles after the next March began",
+                             SIDE_DROP_LIMIT + 1));
+    side_march(1'b1, 1);
+    side_expect_done("side partition, second March");
+    side_expect_done_held("side partition, second March");
+
+    @(negedge clk);
+    side_clock_on = 1'b0;
+  endtask
+
   task automatic run_mbist();
     string stuck_macro;
     int    stuck_partition;
     int    stuck_local;
     int    avoid;
     bit    expect_fail;
+
+    check_side_engine();
 
     avoid       = -1;
     expect_fail = 1'b0;
@@ -2480,6 +2666,14 @@ module stash_bridge_tb;
     mbist_mode     = 1'b0;
     mbist_start    = 1'b0;
     scan_in        = '0;
+
+    side_clock_on   = 1'b0;
+    side_rst        = 1'b1;
+    side_bist_valid = 1'b0;
+    side_bist_write = 1'b0;
+    side_bist_addr  = '0;
+    side_bist_value = 1'b0;
+    side_bist_last  = 1'b0;
 
     link_valid_q           = 1'b0;
     sender_reset           = 0;
