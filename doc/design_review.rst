@@ -7,7 +7,9 @@ before design work began. The reviewers worked concrete cases through it and
 recomputed its budgets. Findings 1 to 11 came from that review and findings 12
 to 16 from a second review of the settled design. Findings 17 to 21 came from
 a review of the change to one station a row and one clock arrival for both
-levels, made after release 1.0 from the flat delay terms of run c12. The table gives each
+levels, made after release 1.0 from the flat delay terms of run c12. Findings 22 to 25
+came from a review of one clock distribution for both levels, made after
+release 1.1, in which every top register hangs on the partition trunk. The table gives each
 failing case, its severity, the fix and the bench run or check that covers it.
 
 ===  ====================================  ========  ============================  ======================
@@ -83,6 +85,31 @@ No   Failing case                          Severity  Fix                        
      at 0.91 ps/um: about 29 ps outside,             the measured terms            5
      not 93.
 21   The link has 304 pins, not 305.      low       text corrected                CI floorplan check
+22   With only each row's station and     high      no register left on the       arrival tables of
+     throttle on its arm, dispatch to the            multiplexer: the south band   every group, hold
+     row 0 station and the relay to the              on the row 0 arm, the relay   cells by group
+     row 2 station (about 310 bits each)             on the row 1 arm, the         (run r03)
+     share their clock only up to the                configuration copy on the
+     multiplexer, and the bus_data hold              row 2 arm
+     cells move one stage up.
+23   The scan stitch takes the            high      chains stitched by clock      flat shift hold at FF,
+     multiplexer as every flop's domain,             branch, a lockup latch at     scan shift simulation
+     so a top chain that steps between               each change of branch         (run r03)
+     branches gets no lockup latch and
+     misses hold at FF in shift.
+24   The credit inputs meet no station.   medium    the arrival aim covers every  arrival tables, credit
+     Their hold cells come from the                  group, each within 5 ps of    input budget (run r03)
+     capture clock against the top's I/O             the mean of all main-clock
+     reference, the mean of all its                  registers
+     registers, which must not mix
+     groups that disagree (1.2 ps spare
+     at SS).
+25   Cutting the partition's register     medium    a cut stops at the slowest    partition macro hold
+     tree below its slowest macro branch             macro branch plus 20 ps       and read setup at SS
+     less 20 ps removes the macro clock              unless that branch is         and FF (run c13)
+     lead (far slice macro hold at FF,               rebuilt
+     read data at SS, partition setup
+     +5.3 ps).
 ===  ====================================  ========  ============================  ======================
 
 Two minor points were also raised. The 304 link pins and clk do not fit on the

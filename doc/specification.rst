@@ -162,12 +162,34 @@ shift  1          1        0           test_mode only
 mbist  0          0        1           all three pins
 =====  =========  =======  ==========  ===============
 
-The clock reaches every register of the bridge at one mean arrival. The top
-drives the partitions' clk pins from a trunk of its own up the spine, with one
-driver for each row, and its own registers from a tree behind delay cells. The
-mean register arrival of each partition copy and that of the top's registers
-agree within 5 ps at SS and at FF, so that the partition's port budgets and the
-top's own constraints count from the same instant.
+The clock reaches every register of the bridge at one mean arrival, through
+one distribution. A trunk runs from the multiplexer up the spine to its
+centre, where two branches of equal length lead to the middle of each row
+pair and a spoke to each row's driver. Each row's driver feeds the clk pins of
+its two partitions and the local trees of the top registers on its arm, and no
+main-clock register takes its clock off the multiplexer. The register groups
+and their arms are listed below.
+
+=======  ================================================  ====
+Group    Registers                                         Arm
+=======  ================================================  ====
+south    ingress, dispatch, BIST controller, reset unit    0
+row_0    u_station_0, u_throttle_0                         0
+row_1    u_station_1, u_throttle_1                         1
+relay    u_station_relay                                   1
+config   main-clock configuration copy in u_ring           2
+row_2    u_station_2, u_throttle_2                         2
+row_3    u_station_3, u_throttle_3                         3
+=======  ================================================  ====
+
+Each local tree is built from the same buffers and to the same slew as the
+partition's own tree, and a delay chain ahead of it makes up the rest of the
+partition's insertion. The mean register arrival of each partition copy and
+of each group lies within 5 ps of the mean of all main-clock registers at SS
+and at FF, so that the partition's port budgets and the top's own
+constraints count from the same instant, and a boundary path shares its
+clock down to its row. The ring registers are on their own tree and are
+balanced to the same instant for shift mode.
 
 Because the shift constraints leave scan_en free, scan capture (test_mode 1,
 scan_en 0) is timed as well, including the capture paths between the two
@@ -260,9 +282,12 @@ cycles against the 20,000 allowed.
 
 All flops are scan flops, the clock gates take scan_en on their test enable, and
 the macros are left out of the chains. A partition has 16 chains of about 460
-flops, and the top has 8 chains, with lengths within 10% at each level. A lockup
-latch (DLLx1) stands where a chain passes from clk_main to clk_ring flops, and no
-chain ends on the first stage of a synchronizer. Chains are stitched after
+flops, and the top has 8 chains, with lengths within 10% at each level. The
+top's chains are stitched by clock branch, its register groups from south to
+north and the ring flops last. A lockup latch (DLLx1) stands where a chain
+passes from one branch to another or from clk_main to clk_ring flops, clocked
+by the branch that launches into it, and no chain ends on the first stage of a
+synchronizer. Chains are stitched after
 placement, and scan_out is tied low in the RTL until then.
 
 10 Floorplan

@@ -44,21 +44,48 @@ proc clock_root {net} {
   return "unclocked"
 }
 
+# At the top each branch of the main clock distribution is a domain of its
+# own, because its registers share the clock only up to the trunk
+set branches [expr {[info exists ::env(CLOCK_GROUPS_TCL)] && $::env(CLOCK_GROUPS_TCL) ne ""}]
+if {$branches} {
+  source $::env(CLOCK_GROUPS_TCL)
+}
+
 set flops {}
 set domain_size [dict create]
+set domain_y [dict create]
+set domain_group [dict create]
 foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} {
     continue
   }
   set domain [clock_root [[$inst findITerm CLK] getNet]]
+  set group ""
+  if {$branches} {
+    set group [expr {$domain eq $::env(CLOCK_GROUPS_ROOT) ? [clock_group [$inst getName]] : "ring"}]
+    set domain "$domain $group"
+  }
   lassign [$inst getLocation] x y
   lappend flops [list $inst $domain [expr {double($x) / $units}] [expr {double($y) / $units}]]
   dict incr domain_size $domain
+  if {![dict exists $domain_y $domain]} {
+    dict set domain_y $domain 0.0
+  }
+  dict set domain_y $domain [expr {[dict get $domain_y $domain] + double($y) / $units}]
+  dict set domain_group $domain $group
 }
 
-# Largest domain first, so that a chain crosses domains at most once
+# Largest domain first, so that a chain crosses domains at most once; the
+# top's branches from south to north instead, so that chains stay in strips
 set domains {}
-foreach {domain size} [lsort -stride 2 -index 1 -integer -decreasing $domain_size] {
+if {$branches} {
+  set order [lmap {domain size} $domain_size {list $domain [expr {[dict get $domain_y $domain] / $size}] $size}]
+  set order [lsort -real -index 1 $order]
+} else {
+  set order [lmap {domain size} [lsort -stride 2 -index 1 -integer -decreasing $domain_size] {list $domain 0 $size}]
+}
+foreach item $order {
+  lassign $item domain mean_y size
   lappend domains $domain
   puts "Scan domain $domain: $size flops"
 }
@@ -178,7 +205,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign $member rank row along inst domain
     if {$previous_domain ne "" && $domain ne $previous_domain} {
       # Lockup latch, open while the launching clock is low
-      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] "scan_lockup_$lockups"]
+      set latch_name [expr {$branches ? "scan_lockup_[dict get $domain_group $previous_domain]_$lockups" : "scan_lockup_$lockups"}]
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] $latch_name]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect $previous_clock
       set net [output_net $block $latch Q]

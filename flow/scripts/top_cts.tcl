@@ -17,12 +17,13 @@ set row_delay   BUFx12f_ASAP7_75t_SL
 set trunk_step  150.0
 set most_delays 30
 
-# A partition's own insertion shrinks less from the slow corner to the fast
-# one than the register tree does, so each row is balanced on the mean of
-# its offsets at both corners. The top's register tree stays on the
-# multiplexer, so that the clock's insertion, and the derate on it, is no
-# more than the rows need (run t27). The routed top is balanced at each
-# corner on the sign-off extraction (top_eco.tcl, step clock).
+# Every main-clock register hangs on the trunk: each row's driver feeds its
+# two partitions and the local trees of the register groups on its arm
+# (top_cts_pre.tcl), so that a boundary path shares its clock down to the
+# row and the unshared parts are trees of the same cells at both ends. Each
+# group's delay chain then meets its row's partitions at both corners; the
+# routed top is balanced again on the sign-off extraction (top_eco.tcl,
+# step clock).
 #
 # Delays are nominal while balancing, and test_mode, which reaches every
 # clock pin as data through the multiplexer, is held low.
@@ -30,20 +31,13 @@ unset_timing_derate
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 load_partition_tables
-puts [format "Register tree as built: mean %.1f ps fast, %.1f ps slow" [register_mean min] [register_mean max]]
 
 # ----------------------------------------------------------------------------
 # Row drivers
 # ----------------------------------------------------------------------------
 
-set mux       [$block findInst $clock_mux]
-set root      [[$mux findITerm Y] getNet]
-set tree_pins {}
-foreach iterm [$root getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend tree_pins $iterm
-  }
-}
+set mux  [$block findInst $clock_mux]
+set root [[$mux findITerm Y] getNet]
 lassign [$mux getLocation] mux_x mux_y
 
 set rows [dict create]
@@ -126,33 +120,38 @@ puts "Partition clock trunk: [llength $points] buffers, 2 branches, [llength [co
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Register groups on their arms
+# ----------------------------------------------------------------------------
+
+foreach group_root [group_roots] {
+  lassign $group_root group inst arm
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect [[[lindex $row_drivers $arm 1] findITerm Y] getNet]
+}
+foreach iterm [$root getITerms] {
+  if {![$iterm isOutputSignal] && ![string match partition_clock_trunk* [[$iterm getInst] getName]]} {
+    error "top_cts: [pin_name $iterm] left on the clock multiplexer"
+  }
+}
+
+mark_clock_nets $block $root
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 
-# Register tree delay for the latest row
-set mux_location [list [microns $mux_x] [expr {[microns $mux_y] + 2.0}]]
-set step 8.0
-for {set added 0} {$added < $most_delays} {incr added} {
-  set latest [tcl::mathfunc::max {*}[lmap row $row_drivers {lindex [offset [lindex $row 2]] 0}]]
-  if {$latest < $step / 2} {
-    break
-  }
-  insert_buffer -buffer_cell $tree_delay -load_pins [get_pins [lmap iterm $tree_pins {pin_name $iterm}]] \
-    -location $mux_location -buffer_name register_clock_delay -net_name register_clock_delay_net
-  estimate_parasitics -placement
-  set step [expr {max(3.0, $latest - [tcl::mathfunc::max {*}[lmap row $row_drivers {lindex [offset [lindex $row 2]] 0}]])}]
-}
-puts [format "Register tree: %d delay buffers, mean %.1f ps fast, %.1f ps slow" \
-  $added [register_mean min] [register_mean max]]
-
-# Row delays for the earlier rows
-foreach row $row_drivers {
+# Rows meet the latest row, mean of both corners
+set rows [partition_rows]
+set latest [tcl::mathfunc::max {*}[lmap row $rows {lindex [offset [lindex $row 2]] 0}]]
+foreach row $rows {
   lassign $row row_y driver pins
   set location [list $spine_x $row_y]
   set step 8.0
   for {set added 0} {$added < $most_delays} {incr added} {
     set before [lindex [offset $pins] 0]
-    if {$before > -$step / 2} {
+    if {$before > $latest - $step / 2} {
       break
     }
     insert_buffer -buffer_cell $row_delay -load_pins [get_pins "[$driver getName]/A"] -location $location \
@@ -161,8 +160,23 @@ foreach row $row_drivers {
     set step [expr {max(3.0, [lindex [offset $pins] 0] - $before)}]
   }
   lassign [offset $pins] both fast slow
-  puts [format "Partition row at %.1f um: %d delay buffers, registers %+.1f ps from the mean fast, %+.1f ps slow" \
+  puts [format "Partition row at %.1f um: %d delay buffers, %+.1f ps fast, %+.1f ps slow from the partitions' mean" \
     $row_y $added $fast $slow]
+}
+
+# Groups meet their rows, in two passes, the second on the first one's cells
+foreach pass {1 2} {
+  set chains [lmap group_root [group_roots] {chain_above $block "[[lindex $group_root 1] getName]/A" group_clock_delay*}]
+  balance_groups $block [kind_delays $chains]
+  detailed_placement
+  estimate_parasitics -placement
+}
+set groups [group_pins]
+foreach group_root [group_roots] {
+  lassign $group_root group inst arm
+  lassign [group_offset [dict get $groups $group] [lindex $rows $arm 2]] slow fast
+  puts [format "Clock group %-7s %3d delay cells, %+.1f ps at SS and %+.1f ps at FF from its row" $group \
+    [llength [chain_above $block "[$inst getName]/A" group_clock_delay*]] $slow $fast]
 }
 
 # Ring tree delay; in shift mode the scan clock drives both trees
@@ -180,10 +194,11 @@ for {set added 0} {$added < $most_delays} {incr added} {
   estimate_parasitics -placement
   set step [expr {max(3.0, [ring_offset] - $before)}]
 }
-puts [format "Ring tree: %d delay buffers, registers %+.1f ps from the main registers" $added [ring_offset]]
+puts [format "Ring tree: %d delay buffers, registers %+.1f ps from the partitions' mean" $added [ring_offset]]
 
 detailed_placement
 global_connect
+puts "Clock nets marked: [mark_clock_nets $block $root]"
 
 # ----------------------------------------------------------------------------
 # Port budgets against the built tree

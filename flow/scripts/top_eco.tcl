@@ -10,7 +10,6 @@ set step       $::env(ECO_STEP)
 set from       $::env(RESULTS_DIR)/$::env(ECO_FROM)
 set name       [lindex [split $step :] 0]
 set to         $::env(RESULTS_DIR)/$::env(ECO_TO)
-set clock_mux  u_clock_mux_main.u_select
 set ring_mux   u_clock_mux_ring.u_select
 set delay_cell BUFx2_ASAP7_75t_SL
 
@@ -128,18 +127,19 @@ if {[llength $::env(CORNERS)] == 1 && $name ne "shift"} {
 # Clock trim on extracted wires
 # ----------------------------------------------------------------------------
 
-# Placement estimates put the register tree later and the partition trunk
-# earlier than extraction does (run t08). Whole SLVT delay cells, the finest
-# step at hand, bring the rows and the ring tree back to their aims.
+# Placement estimates put the trunk and the local trees apart from where
+# extraction puts them (run t08). Whole SLVT delay cells bring the rows to
+# the latest row and the ring tree to the partitions, and each group's chain
+# is set again against its row.
 proc trim {} {
-  upvar 1 block block clock_mux clock_mux ring_mux ring_mux delay_cell delay_cell
+  upvar 1 block block ring_mux ring_mux delay_cell delay_cell
   unset_timing_derate
   load_partition_tables
   set rows [partition_rows]
 
   # Delay of one cell
   set delays {}
-  foreach inst [get_cells -quiet {register_clock_delay* partition_clock_delay* ring_clock_delay*}] {
+  foreach inst [get_cells -quiet {partition_clock_delay* ring_clock_delay*}] {
     if {[get_property [get_lib_cells -of_objects $inst] name] ne $delay_cell} {
       continue
     }
@@ -153,78 +153,50 @@ proc trim {} {
   if {![llength $delays]} {
     lappend delays 18.2
   }
-  set tree_step [mean $delays]
-  set row_step  $tree_step
+  set step [mean $delays]
 
-  set offsets     [lmap row $rows {lindex [offset [lindex $row 2]] 0}]
-  set ring_before [ring_offset]
-  lassign [register_tree_end $block $clock_mux] last tree_pins
-  lassign [$last getLocation] x y
-
-  set latest [tcl::mathfunc::max {*}$offsets]
-  set added  [expr {$latest > 0 ? int(round($latest / $tree_step)) : 0}]
-  for {set count 0} {$count < $added} {incr count} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $tree_pins] -location [list [microns $x] [microns $y]] \
-      -buffer_name register_clock_delay -net_name register_clock_delay_net
-  }
-  puts [format "Clock trim: latest row %+.1f ps from its aim, %d register tree delay cells of %.1f ps" \
-    $latest $added $tree_step]
-
+  set offsets [lmap row $rows {lindex [offset [lindex $row 2]] 0}]
+  set latest  [tcl::mathfunc::max {*}$offsets]
   foreach row $rows offset $offsets {
     lassign $row row_y driver pins
-    set left  [expr {$offset - $added * $tree_step}]
-    set count [expr {$left < -$row_step / 2 ? int(round(-$left / $row_step)) : 0}]
+    set left  [expr {$offset - $latest}]
+    set count [expr {$left < -$step / 2 ? int(round(-$left / $step)) : 0}]
     lassign [$driver getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$driver getName]/A"] \
         -location [list [microns $x] [microns $y]] -buffer_name partition_clock_delay -net_name partition_clock_delay_net
     }
-    puts [format "Clock trim: row at %.1f um %+.1f ps from its aim, %d delay cells of %.1f ps" $row_y $left $count $row_step]
+    puts [format "Clock trim: row at %.1f um %+.1f ps from the latest row, %d delay cells of %.1f ps" $row_y $left $count $step]
   }
 
+  # Groups against their rows, with the cells the placement-stage balance used
+  set chains [lmap group_root [group_roots] {chain_above $block "[[lindex $group_root 1] getName]/A" group_clock_delay*}]
+  set nets [balance_groups $block [kind_delays $chains]]
+
   # Ring tree
-  set left  [expr {$ring_before - $added * $tree_step}]
-  set count [expr {$left < -$tree_step / 2 ? int(round(-$left / $tree_step)) : 0}]
+  set left  [ring_offset]
+  set count [expr {$left < -$step / 2 ? int(round(-$left / $step)) : 0}]
   lassign [chain_end [$block findInst $ring_mux] ring_clock_delay*] last ring_pins
   lassign [$last getLocation] x y
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $ring_pins] -location [list [microns $x] [microns $y]] \
       -buffer_name ring_clock_delay -net_name ring_clock_delay_net
   }
-  puts [format "Clock trim: ring tree %+.1f ps from the main registers, %d delay cells" $left $count]
+  puts [format "Clock trim: ring tree %+.1f ps from the partitions, %d delay cells" $left $count]
+  return $nets
 }
 
 # ----------------------------------------------------------------------------
 # Clock balance at both corners
 # ----------------------------------------------------------------------------
 
-# The rows reach their partitions over one trunk, but the partitions' own
-# trees and the top's register tree scale differently between SS and FF, so
-# one kind of delay cell can match the levels at one corner only. This step
-# reads the mean register arrival of each partition copy and of the top's
-# registers, flat on sign-off's extraction at SS and FF (clock_arrivals.tcl,
-# ECO_ARRIVALS_DIR), and sets the delay chains ahead of the register tree
-# and of each row driver from three kinds of cell whose delays scale
-# differently between the corners (2.0, 1.8 and 1.5 times from FF to SS),
-# so that every row meets the top's registers at both corners.
-# A cell's delay at each corner is read here from the cells already in the
-# chains; a kind that none of them uses takes the delay of a chain of four
-# such cells without wire in the kit's views (SS 23.0, 17.5, 13.2 ps and FF
-# 11.5, 9.7, 8.7 ps), so that a second round corrects the first.
-set ::clock_cells   {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
-set ::clock_default {BUFx2_ASAP7_75t_R {23.0 11.5} BUFx2_ASAP7_75t_L {17.5 9.7} BUFx12f_ASAP7_75t_SL {13.2 8.7}}
-set ::clock_add_cells $::clock_cells
-set ::clock_most    10
-
-# Weight of the offset at FF against the one at SS. Weighed 1.8 times, as
-# the hold cells that an offset at FF asks for cost at SS, the balance moved
-# the rows 16 ps early at SS, and the spine inputs and the BIST status port
-# lost more setup than the hold cells had cost (run t29). Letting the balance
-# also take off SLVT BUFx2 and giving the register tree only SLVT BUFx12f
-# did the same (run t30), so the kinds are those of run t28.
-set ::clock_fast_weight 1.0
-set ::clock_top_cells $::clock_cells
-
+# Reads the mean register arrival of every partition copy and every group of
+# top registers, flat on sign-off's extraction at SS and FF
+# (clock_arrivals.tcl, ECO_ARRIVALS_DIR), and sets the delay chains ahead
+# of each row driver, each group root and the ring tree, so that each group
+# meets the mean of all main-clock registers at both corners. A row's chain
+# moves its partitions and its groups together, so the rows are set first
+# on their partitions and the groups on what the rows leave.
 proc read_arrivals {corner} {
   set file $::env(ECO_ARRIVALS_DIR)/arrivals_$corner.txt
   if {![file exists $file]} {
@@ -238,250 +210,92 @@ proc read_arrivals {corner} {
     }
   }
   close $stream
+  foreach name {all ring} {
+    if {![dict exists $means $name]} {
+      error "no mean arrival of $name in $file"
+    }
+  }
   return $means
 }
 
-# Cells of the delay chain that drives a pin, from the pin up
-proc chain_above {block pin_name pattern} {
-  lassign [split $pin_name /] inst_name term
-  set net [[[$block findInst $inst_name] findITerm $term] getNet]
-  set chain {}
-  while {1} {
-    set driver [net_driver $net]
-    set inst [$driver getInst]
-    if {![string match $pattern [$inst getName]]} {
-      break
-    }
-    lappend chain $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
-# Last cell of the register tree's delay chain and the tree's pins behind it.
-# With no chain the multiplexer also drives the partitions' trunk, which is
-# not part of the register tree.
-proc register_tree_end {block clock_mux} {
-  lassign [chain_end [register_chain_root $block $clock_mux] register_clock_delay*] last pins
-  set tree_pins {}
-  foreach pin $pins {
-    if {![string match partition_clock_* [lindex [split $pin /] 0]]} {
-      lappend tree_pins $pin
-    }
-  }
-  return [list $last $tree_pins]
-}
-
-# Cells of one kind in a chain
-proc kind_count {chain master} {
-  return [llength [lsearch -all [lmap inst $chain {[$inst getMaster] getName}] $master]]
-}
-
-# Marks the first count cells of one kind in a chain for removal
-proc take_off {chain master count removed_name nets_name} {
-  upvar 1 $removed_name removed $nets_name nets
-  foreach inst [lreverse $chain] {
-    if {$count <= 0} {
-      break
-    }
-    if {[[$inst getMaster] getName] eq $master} {
-      lappend removed [$inst getName]
-      foreach term {A Y} {
-        lappend nets [[[$inst findITerm $term] getNet] getName]
-      }
-      incr count -1
-    }
-  }
-}
-
-# Every change of a chain by up to clock_most cells of each allowed kind, as
-# {added delay at SS, slow, fast, counts}, a kind's cells taken off down to
-# none
-proc chain_changes {chain kinds {allowed {}}} {
-  if {![llength $allowed]} {
-    set allowed $::clock_add_cells
-  }
-  set changes {{0 0.0 0.0 {}}}
-  foreach kind $kinds {
-    lassign $kind master kind_slow kind_fast
-    set have [kind_count $chain $master]
-    set most [expr {$master ni $allowed ? 0 : $::clock_most}]
-    set next {}
-    foreach change $changes {
-      lassign $change cells change_slow change_fast counts
-      for {set count [expr {-$have}]} {$count <= $most} {incr count} {
-        lappend next [list [expr {$cells + $count * $kind_slow}] [expr {$change_slow + $count * $kind_slow}] \
-          [expr {$change_fast + $count * $kind_fast}] [concat $counts $count]]
-      }
-    }
-    set changes $next
-  }
-  return $changes
-}
-
-# Adds cells of one kind at the start of a chain, where each drives the
-# next cell of the chain as the measured ones do; sinks are the chain's loads
-# when it is empty
-proc add_at_start {block chain sinks master count location name} {
-  for {set index 0} {$index < $count} {incr index} {
-    if {[llength $chain]} {
-      set loads [list "[[lindex $chain end] getName]/A"]
-    } else {
-      set loads $sinks
-    }
-    insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -location $location \
-      -buffer_name $name -net_name ${name}_net
-    lassign [split [lindex $loads 0] /] inst_name term
-    lappend chain [[net_driver [[[$block findInst $inst_name] findITerm $term] getNet]] getInst]
-  }
-}
-
 proc clock_balance {} {
-  upvar 1 block block clock_mux clock_mux ring_mux ring_mux
-  global clock_cells clock_default
+  upvar 1 block block ring_mux ring_mux
   unset_timing_derate
-
-  # Measured offsets of each row and of the ring tree from the top's registers
   set slow [read_arrivals SS]
   set fast [read_arrivals FF]
   set rows [partition_rows]
-  set errors {}
-  foreach row $rows {
-    set copies [lmap iterm [lindex $row 2] {[$iterm getInst] getName}]
-    set offset_slow [mean [lmap copy $copies {dict get $slow $copy}]]
-    set offset_fast [mean [lmap copy $copies {dict get $fast $copy}]]
-    lappend errors [list [expr {$offset_slow - [dict get $slow top]}] [expr {$offset_fast - [dict get $fast top]}]]
-    puts [format "Clock balance: row at %.1f um %+.1f ps at SS, %+.1f ps at FF from the top's registers" \
-      [lindex $row 0] {*}[lindex $errors end]]
-  }
-  lappend errors [list [expr {[dict get $slow ring] - [dict get $slow top]}] [expr {[dict get $fast ring] - [dict get $fast top]}]]
-  puts [format "Clock balance: ring tree %+.1f ps at SS, %+.1f ps at FF from the top's registers" {*}[lindex $errors end]]
+  set roots [group_roots]
 
   # Chains as they stand, each listed from its end up to its start
-  set register_root [register_chain_root $block $clock_mux]
-  lassign [register_tree_end $block $clock_mux] last tree_pins
-  set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
-  set row_chains [lmap row $rows {chain_above $block "[[lindex $row 1] getName]/A" partition_clock_delay*}]
+  set row_pins   [lmap row $rows {string cat [[lindex $row 1] getName] /A}]
+  set root_pins  [lmap root $roots {string cat [[lindex $root 1] getName] /A}]
+  set row_chains [lmap pin $row_pins {chain_above $block $pin partition_clock_delay*}]
+  set group_chains [lmap pin $root_pins {chain_above $block $pin group_clock_delay*}]
   lassign [chain_end [$block findInst $ring_mux] ring_clock_delay*] last ring_pins
   set ring_chain [chain_above $block [lindex $ring_pins 0] ring_clock_delay*]
-  set group_chains [concat $row_chains [list $ring_chain]]
-
-  # Delay of each kind at SS (late) and FF (early) with no derate, as the
-  # chains show it on cells that drive the next cell of their chain, else
-  # a chain of that kind without wire in the kit's views
-  set delays [dict create]
-  foreach chain [concat [list $top_chain] $group_chains] {
-    foreach inst [lrange $chain 1 end] {
-      set master [[$inst getMaster] getName]
-      set name [$inst getName]
-      dict lappend delays $master [list \
-        [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}] \
-        [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]]
-    }
-  }
-  set kinds {}
-  foreach master $clock_cells {
-    if {[dict exists $delays $master]} {
-      set pairs [dict get $delays $master]
-      lappend kinds [list $master [mean [lmap pair $pairs {lindex $pair 0}]] [mean [lmap pair $pairs {lindex $pair 1}]]]
-    } else {
-      lappend kinds [list $master {*}[dict get $clock_default $master]]
-    }
-    puts [format "Clock balance: %s %.1f ps at SS, %.1f ps at FF" {*}[lindex $kinds end]]
+  set kinds [kind_delays [concat $row_chains $group_chains [list $ring_chain]]]
+  foreach kind $kinds {
+    puts [format "Clock balance: %s %.1f ps at SS, %.1f ps at FF" {*}$kind]
   }
 
-  # The register tree's change first, then each group's best on top of it.
-  # Each ps of delay added to a chain costs 0.1 ps against the offsets, the
-  # 5% derate that the timing puts on each side of a path whose clock
-  # passes the chain, so that insertion is bought only where it pays. The
-  # ring tree counts only in shift mode, where hold between the trees binds,
-  # so it does not enter the worst.
-  set group_options [lmap chain $group_chains {chain_changes $chain $kinds}]
-  set row_count [llength $rows]
-  set best ""
-  foreach top_change [chain_changes $top_chain $kinds $::clock_top_cells] {
-    lassign $top_change top_added top_slow top_fast
-    set worst 0.0
-    set most_added 0.0
-    set choice {}
-    set index 0
-    foreach error $errors options $group_options {
-      set group_best ""
-      foreach option $options {
-        lassign $option group_added group_slow group_fast
-        set left_slow [expr {[lindex $error 0] + $group_slow - $top_slow}]
-        set left_fast [expr {[lindex $error 1] + $group_fast - $top_fast}]
-        set group_worst [expr {max(abs($left_slow), $::clock_fast_weight * abs($left_fast))}]
-        set group_cost [expr {$group_worst + 0.1 * $group_added}]
-        if {$group_best eq "" || $group_cost < [lindex $group_best 5]} {
-          set group_best [list $group_worst $group_added [lindex $option 3] $left_slow $left_fast $group_cost]
-        }
-      }
-      if {$index < $row_count} {
-        set worst [expr {max($worst, [lindex $group_best 0])}]
-        set most_added [expr {max($most_added, [lindex $group_best 1])}]
-      }
-      lappend choice $group_best
-      incr index
-    }
-    set cost [expr {$worst + 0.1 * ($top_added + $most_added)}]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $worst $cost [lindex $top_change 3] $choice]
-    }
-  }
-  lassign $best worst cost top_counts choice
-  puts [format "Clock balance: register tree %s; worst row %.1f ps from the registers" \
-    [join [lmap kind $kinds count $top_counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $worst]
-
-  # Removals first, from each chain's start, then insertions there
+  # Rows on their partitions
   set removed {}
   set nets {}
-  foreach kind $kinds count $top_counts {
+  set row_moves {}
+  set additions {}
+  foreach row $rows pin $row_pins chain $row_chains {
+    set copies [lmap iterm [lindex $row 2] {[$iterm getInst] getName}]
+    set offset {}
+    foreach means [list $slow $fast] {
+      lappend offset [expr {[mean [lmap copy $copies {dict get $means $copy}]] - [dict get $means all]}]
+    }
+    lassign [best_change [chain_changes $chain [chain_kinds $chain $kinds]] $offset] worst added counts left_slow left_fast
+    lappend row_moves [list [expr {$left_slow - [lindex $offset 0]}] [expr {$left_fast - [lindex $offset 1]}]]
+    lappend additions [list $pin partition_clock_delay* [change_chain $block $pin partition_clock_delay* $kinds $counts \
+      removed nets] [[lindex $row 1] getLocation] partition_clock_delay]
+    puts [format "Clock balance: row at %.1f um %+.1f ps at SS, %+.1f ps at FF; %s; left %+.1f and %+.1f ps" \
+      [lindex $row 0] {*}$offset [describe_counts $kinds $counts] $left_slow $left_fast]
+  }
+
+  # Groups on what their rows leave
+  foreach root $roots pin $root_pins chain $group_chains {
+    lassign $root group inst arm
+    if {![dict exists $slow $group] || ![dict exists $fast $group]} {
+      error "no mean arrival of group $group"
+    }
+    lassign [lindex $row_moves $arm] move_slow move_fast
+    set offset [list [expr {[dict get $slow $group] - [dict get $slow all] + $move_slow}] \
+                     [expr {[dict get $fast $group] - [dict get $fast all] + $move_fast}]]
+    lassign [best_change [chain_changes $chain [chain_kinds $chain $kinds]] $offset] worst added counts left_slow left_fast
+    lappend additions [list $pin group_clock_delay* [change_chain $block $pin group_clock_delay* $kinds $counts \
+      removed nets] [$inst getLocation] group_clock_delay]
+    puts [format "Clock balance: group %-7s %+.1f ps at SS, %+.1f ps at FF; %s; left %+.1f and %+.1f ps" \
+      $group {*}$offset [describe_counts $kinds $counts] $left_slow $left_fast]
+  }
+
+  # Ring tree; it counts in shift mode, where the scan clock drives both trees
+  set offset [list [expr {[dict get $slow ring] - [dict get $slow all]}] [expr {[dict get $fast ring] - [dict get $fast all]}]]
+  lassign [best_change [chain_changes $ring_chain [chain_kinds $ring_chain $kinds]] $offset] worst added ring_counts left_slow left_fast
+  foreach kind $kinds count $ring_counts {
     if {$count < 0} {
-      take_off $top_chain [lindex $kind 0] [expr {-$count}] removed nets
+      take_off $ring_chain [lindex $kind 0] [expr {-$count}] removed nets
     }
   }
-  foreach chain $group_chains group_best $choice {
-    foreach kind $kinds count [lindex $group_best 2] {
-      if {$count < 0} {
-        take_off $chain [lindex $kind 0] [expr {-$count}] removed nets
-      }
-    }
-  }
+  puts [format "Clock balance: ring tree %+.1f ps at SS, %+.1f ps at FF; %s; left %+.1f and %+.1f ps" \
+    {*}$offset [describe_counts $kinds $ring_counts] $left_slow $left_fast]
+
+  # Removals first, then insertions at each chain's start
   if {[llength $removed]} {
     remove_buffers {*}$removed
   }
-
-  # The chains again after the removals
-  lassign [register_tree_end $block $clock_mux] last tree_pins
-  set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
-  lassign [$register_root getLocation] x y
-  foreach kind $kinds count $top_counts {
-    if {$count > 0} {
-      add_at_start $block $top_chain $tree_pins [lindex $kind 0] $count [list [microns $x] [microns $y]] \
-        register_clock_delay
-      lassign [register_tree_end $block $clock_mux] last tree_pins
-      set top_chain [chain_above $block [lindex $tree_pins 0] register_clock_delay*]
-    }
+  foreach addition $additions {
+    lassign $addition pin pattern counts location name
+    lassign $location x y
+    grow_chain $block $pin $pattern $kinds $counts [list [microns $x] [microns $y]] $name
   }
-  foreach row $rows row_best [lrange $choice 0 end-1] {
-    lassign $row row_y driver
-    lassign $row_best row_worst row_cells counts left_slow left_fast
-    lassign [$driver getLocation] x y
-    foreach kind $kinds count $counts {
-      if {$count > 0} {
-        set chain [chain_above $block "[$driver getName]/A" partition_clock_delay*]
-        add_at_start $block $chain [list "[$driver getName]/A"] [lindex $kind 0] $count \
-          [list [microns $x] [microns $y]] partition_clock_delay
-      }
-    }
-    puts [format "Clock balance: row at %.1f um, %s, left %+.1f ps at SS and %+.1f ps at FF" $row_y \
-      [join [lmap kind $kinds count $counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $left_slow $left_fast]
-  }
-  lassign [lindex $choice end] ring_worst ring_cells counts left_slow left_fast
   set mux [$block findInst $ring_mux]
   lassign [$mux getLocation] x y
-  foreach kind $kinds count $counts {
+  foreach kind $kinds count $ring_counts {
     if {$count > 0} {
       lassign [chain_end $mux ring_clock_delay*] last ring_pins
       set chain [chain_above $block [lindex $ring_pins 0] ring_clock_delay*]
@@ -489,8 +303,6 @@ proc clock_balance {} {
         [list [microns $x] [expr {[microns $y] + 2.0}]] ring_clock_delay
     }
   }
-  puts [format "Clock balance: ring tree, %s, left %+.1f ps at SS and %+.1f ps at FF" \
-    [join [lmap kind $kinds count $counts {format "%+d %s" $count [lindex $kind 0]}] ", "] $left_slow $left_fast]
   puts "Clock balance: [llength $removed] delay cells removed"
   return $nets
 }
@@ -616,9 +428,10 @@ proc delay_ring_inputs {margin} {
 # the partitions missed hold at FF. This step reads the worst flat slack of
 # each port from ECO_FLAT_DIR (top_port_slack.tcl, every mode at SS and FF)
 # and mends the ports that miss ECO_FLAT_MARGIN: hold buffers come off the
-# output paths as far as flat hold allows, and inputs get delay cells as far
-# as setup on the views allows. Hold buffers on outputs that meet setup come
-# off as well where flat hold keeps ECO_FLAT_RECOVER_MARGIN without them.
+# output paths as far as flat hold allows, and inputs and outputs that miss
+# flat hold get delay cells as far as setup allows. Hold buffers on outputs
+# that meet setup come off as well where flat hold keeps
+# ECO_FLAT_RECOVER_MARGIN without them.
 proc flat_slacks {} {
   set files [glob -nocomplain $::env(ECO_FLAT_DIR)/flat_*_*.txt]
   if {[llength $files] != 6} {
@@ -772,11 +585,16 @@ proc input_hold_chain {block port} {
 }
 
 # Hold buffers come off the input paths where flat hold keeps the recovery
-# margin without them, since each costs the input's setup and its budget
+# margin without them, since each costs the input's setup and its budget. A
+# hold buffer that must stay becomes the smallest BUFx2 that keeps the
+# margin: the repair's BUFx4_ASAP7_75t_R took 40.7 ps at SS for about 20 ps
+# at FF and put 17 credit inputs past their budget (run t31).
 proc flat_input_recover {block hold recover} {
   set removed {}
   set nets {}
   set ports 0
+  set swapped 0
+  set db [ord::get_db]
   foreach port [lsort [dict keys $hold]] {
     set term [$block findBTerm $port]
     if {$term eq "NULL" || [$term getIoType] ne "INPUT"} {
@@ -787,6 +605,23 @@ proc flat_input_recover {block hold recover} {
     foreach name [input_hold_chain $block $port] {
       lassign [cell_delays $name] gain cost
       if {$hold_slack - $cost < $recover} {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        foreach smaller {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+          if {$smaller eq $master} {
+            break
+          }
+          $inst swapMaster [$db findMaster $smaller]
+          set lost [expr {$cost - [lindex [cell_delays $name] 1]}]
+          if {$lost >= 0 && $hold_slack - $lost >= $recover} {
+            set hold_slack [expr {$hold_slack - $lost}]
+            set changed 1
+            incr swapped
+            set master $smaller
+            break
+          }
+          $inst swapMaster [$db findMaster $master]
+        }
         continue
       }
       set changed 1
@@ -806,12 +641,60 @@ proc flat_input_recover {block hold recover} {
   if {[llength $removed]} {
     remove_buffers {*}$removed
   }
-  puts "Flat: [llength $removed] hold buffers off $ports input paths"
+  puts "Flat: [llength $removed] hold buffers off and $swapped made smaller on $ports input paths"
   return $nets
 }
 
+# Where a cell behind an input's buffer costs the input's setup, one goes
+# ahead of the first load on the input's earliest path instead, up to three
+# times. A cell behind input12 would have cost link_addr[1] 16.5 ps of setup
+# for its many loads; one at the adder input on its shift hold path cost
+# none (run t33).
+proc flat_input_branch {block port buffer need} {
+  set before_hold [get_property [get_ports $port] slack_min]
+  for {set count 0} {$count < 3} {incr count} {
+    set path [[lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0] path]
+    set pins [$path pins]
+    if {[get_full_name [lindex $pins 0]] ne $port} {
+      set pins [lreverse $pins]
+    }
+    set load ""
+    set past 0
+    foreach pin $pins {
+      if {$past && [get_property $pin direction] eq "input"} {
+        set load $pin
+        break
+      }
+      if {[get_full_name $pin] eq "[$buffer getName]/Y"} {
+        set past 1
+      }
+    }
+    if {$load eq ""} {
+      return 0
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $load -location [list [microns $x] [microns $y]] \
+      -buffer_name flat_hold -net_name flat_hold_net
+    set setup [get_property [get_ports $port] slack_max]
+    if {$setup ne "" && $setup < $::env(ECO_FLAT_INPUT_SETUP)} {
+      remove_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] \
+        -filter "direction == output"]]]
+      return 0
+    }
+    set gain [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
+    if {$gain >= $need} {
+      puts [format "Flat: %s needs %.1f ps, %d cells on its earliest paths give %.1f ps, setup %.1f ps" \
+        $port $need [expr {$count + 1}] $gain $setup]
+      return 1
+    }
+  }
+  return 0
+}
+
 # Delay cells behind the input buffer of each input that misses flat hold,
-# the least that reaches the margin while setup on the views keeps 10 ps.
+# the least that reaches the margin while setup on the views keeps
+# ECO_FLAT_INPUT_SETUP.
 # The new nets carry no extracted wire here, and sign-off read 5.4 ps less
 # setup than this session on one such path (run t24).
 proc flat_inputs {block hold margin} {
@@ -858,7 +741,7 @@ proc flat_inputs {block hold margin} {
       replace_cell $inst $cell
       set gain  [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
       set setup [get_property [get_ports $port] slack_max]
-      if {$setup ne "" && $setup < 10.0} {
+      if {$setup ne "" && $setup < $::env(ECO_FLAT_INPUT_SETUP)} {
         break
       }
       set kept $cell
@@ -868,7 +751,11 @@ proc flat_inputs {block hold margin} {
     }
     if {$kept eq ""} {
       remove_buffers [get_full_name $inst]
-      puts [format "Flat: %s needs %.1f ps of hold, left by setup" $port $need]
+      if {![flat_input_branch $block $port $buffer $need]} {
+        puts [format "Flat: %s needs %.1f ps of hold, left by setup" $port $need]
+      } else {
+        incr added
+      }
       continue
     }
     replace_cell $inst $kept
@@ -877,6 +764,74 @@ proc flat_inputs {block hold margin} {
       [expr {[get_property [get_ports $port] slack_min] - $before_hold}] [get_property [get_ports $port] slack_max]]
   }
   puts "Flat: $added delay cells on inputs"
+}
+
+# Delay cells ahead of the output buffer of each output that misses flat
+# hold, the least that reaches the margin while setup keeps 10 ps on the
+# views and the margin flat. Flat timing takes a partition register as the
+# ports' reference, which at FF arrives 13 to 14 ps after the top register
+# that the views take and shares only the clock multiplexer with the top's
+# register tree. scan_out[0] and scan_out[7] kept 40.6 and 11.3 ps of hold
+# on the views and missed by 2.0 and 2.1 ps flat (run r02).
+proc flat_output_hold {block hold setup margin} {
+  set cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set added 0
+  foreach port [lsort [dict keys $hold]] {
+    set need [expr {$margin - [dict get $hold $port]}]
+    set term [$block findBTerm $port]
+    if {$need <= 0 || $term eq "NULL" || [$term getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set buffer [[net_driver [$term getNet]] getInst]
+    if {[[$buffer getMaster] isBlock] || ![string match BUF* [[$buffer getMaster] getName]]} {
+      puts "Flat: $port has no output buffer, left"
+      continue
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    if {[string match flat_hold* [[[net_driver $input_net] getInst] getName]]} {
+      continue
+    }
+    # No hold path in this step's mode: a later step's
+    set before_hold [get_property [get_ports $port] slack_min]
+    if {$before_hold eq "" || abs($before_hold) > 1e6} {
+      continue
+    }
+    set before_setup [get_property [get_ports $port] slack_max]
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [microns $x] [microns $y]] -buffer_name flat_hold -net_name flat_hold_net
+    set inst [get_cells [[[net_driver [[$buffer findITerm A] getNet]] getInst] getName]]
+    set kept ""
+    foreach cell $cells {
+      replace_cell $inst $cell
+      set gain  [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
+      set views [get_property [get_ports $port] slack_max]
+      if {$views ne "" && abs($views) < 1e6} {
+        if {$views < 10.0 || ([dict exists $setup $port] &&
+                              [dict get $setup $port] - ($before_setup - $views) < $margin)} {
+          break
+        }
+      }
+      set kept $cell
+      if {$gain >= $need} {
+        break
+      }
+    }
+    if {$kept eq ""} {
+      remove_buffers [get_full_name $inst]
+      if {![flat_input_branch $block $port $buffer $need]} {
+        puts [format "Flat: %s needs %.1f ps of hold, left by setup" $port $need]
+      } else {
+        incr added
+      }
+      continue
+    }
+    replace_cell $inst $kept
+    incr added
+    puts [format "Flat: %s needs %.1f ps, %s gives %.1f ps, setup %s ps" $port $need $kept \
+      [expr {[get_property [get_ports $port] slack_min] - $before_hold}] [get_property [get_ports $port] slack_max]]
+  }
+  puts "Flat: $added delay cells on outputs"
 }
 
 # ----------------------------------------------------------------------------
@@ -889,7 +844,7 @@ global_route -start_incremental
 
 switch -glob $step {
   trim {
-    trim
+    set removed_nets [trim]
   }
   clock {
     set removed_nets [clock_balance]
@@ -917,23 +872,30 @@ switch -glob $step {
   }
   *:flat {
     # Outputs and inputs in the functional step, where setup is timed. The
-    # shift step takes only the inputs that have no functional path (scan_en),
-    # since shift setup would pass delay that the functional step refused.
+    # shift step takes only the ports that have no functional hold path
+    # (scan_en, the ring's scan_out[7]), since shift setup would pass delay
+    # that the functional step refused.
     lassign [flat_slacks] flat_setup flat_hold flat_timed
     if {$name eq "func"} {
       set removed_nets [flat_outputs $block $flat_setup $flat_hold $::env(ECO_FLAT_MARGIN) \
         $::env(ECO_FLAT_RECOVER_MARGIN)]
-      lappend removed_nets {*}[flat_input_recover $block $flat_hold $::env(ECO_FLAT_RECOVER_MARGIN)]
+      lappend removed_nets {*}[flat_input_recover $block $flat_hold $::env(ECO_FLAT_INPUT_RECOVER_MARGIN)]
       flat_inputs $block $flat_hold $::env(ECO_FLAT_MARGIN)
+      flat_output_hold $block $flat_hold $flat_setup $::env(ECO_FLAT_MARGIN)
     } else {
-      flat_inputs $block [dict filter $flat_hold script {port slack} {expr {![dict exists $flat_timed $port]}}] \
-        $::env(ECO_FLAT_MARGIN)
+      set untimed [dict filter $flat_hold script {port slack} {expr {![dict exists $flat_timed $port]}}]
+      flat_inputs $block $untimed $::env(ECO_FLAT_MARGIN)
+      flat_output_hold $block $untimed $flat_setup $::env(ECO_FLAT_MARGIN)
     }
   }
   default {
     repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -max_buffer_percent 40 -verbose
   }
+}
+
+if {$step in {trim clock}} {
+  mark_clock_nets $block [[[$block findInst $::env(CLOCK_GROUPS_ROOT)] findITerm Y] getNet]
 }
 
 if {$step ne "fill"} {
@@ -962,12 +924,19 @@ if {$step eq "fill"} {
   clock_report $::env(REPORTS_DIR)/clock_5_4_eco.rpt
 } elseif {$step eq "trim"} {
   extract $to.spef
-  foreach row [partition_rows] {
+  set groups [group_pins]
+  set rows [partition_rows]
+  foreach row $rows {
     lassign [offset [lindex $row 2]] both fast slow
-    puts [format "Clock trimmed: row at %.1f um %+.1f ps from its aim (fast %+.1f, slow %+.1f ps)" \
+    puts [format "Clock trimmed: row at %.1f um %+.1f ps from the partitions' mean (fast %+.1f, slow %+.1f ps)" \
       [lindex $row 0] $both $fast $slow]
   }
-  puts [format "Clock trimmed: ring tree %+.1f ps from the main registers" [ring_offset]]
+  foreach group_root [group_roots] {
+    lassign $group_root group inst arm
+    lassign [group_offset [dict get $groups $group] [lindex $rows $arm 2]] slow fast
+    puts [format "Clock trimmed: group %-7s %+.1f ps at SS, %+.1f ps at FF from its row" $group $slow $fast]
+  }
+  puts [format "Clock trimmed: ring tree %+.1f ps from the partitions' mean" [ring_offset]]
 } else {
   extract $to.spef
   slack_summary "After $step"

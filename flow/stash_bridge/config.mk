@@ -82,6 +82,8 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/scripts/top_regions_
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
 export SCAN_CHAINS                   = 8
 export SCAN_ENABLE                   = scan_en
+export CLOCK_GROUPS_TCL              = $(PROJECT_ROOT)/flow/scripts/clock_groups.tcl
+export CLOCK_GROUPS_ROOT             = u_clock_mux_main.u_select
 export PLACE_DENSITY                 = 0.60
 export SKIP_REPORT_METRICS           = 0
 
@@ -136,3 +138,14 @@ export ECO_HOLD_MARGIN     = 16
 # save cells, ps
 export ECO_FLAT_MARGIN          = 3
 export ECO_FLAT_RECOVER_MARGIN  = 10
+
+# An input keeps less: each ps of hold at FF that a hold buffer adds costs
+# about 2 ps of the credit inputs' budget at SS, whose worst path took 407.9
+# ps against 390 with 10 (run t31). With 5 a link input missed shift hold
+# at FF by 0.3 ps (run t32).
+export ECO_FLAT_INPUT_RECOVER_MARGIN = 8
+
+# Setup that an input keeps on the views where the last stage delays it for
+# flat hold. Sign-off read 5.4 ps less on one such path than the stage's
+# session (run t24).
+export ECO_FLAT_INPUT_SETUP          = 10

@@ -82,10 +82,11 @@ top-eco:
 # Each round first balances the clock at both corners on flat arrivals of
 # both levels (clock_arrivals.tcl, sign-off's extraction of each level),
 # which needs the partition's extraction, and then mends the ring inputs'
-# hold, which the ring tree's new delay cells take (run t28).
+# hold, which the ring tree's new delay cells take (run t28). A third round
+# corrects the delay of cells that a chain did not hold before (run t31).
 ECO_SIGNOFF_OUT    = $(PROJECT_ROOT)/build/signoff/stash_bridge.eco
 ECO_SIGNOFF_STEPS ?= clock func:ring@fast func:inputs@slow fill
-ECO_SIGNOFF_ROUNDS ?= 2
+ECO_SIGNOFF_ROUNDS ?= 3
 ARRIVALS_TCL       = $(PROJECT_ROOT)/flow/scripts/clock_arrivals.tcl
 top-eco-signoff:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-partition
@@ -93,18 +94,19 @@ top-eco-signoff:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-signoff-round ECO_ROUND=$$round || exit 1; \
 	done
 
-# Mean register arrivals by partition copy and top unit, flat, at SS and FF;
+# Mean register arrivals by partition copy and top register group, flat, at SS and FF;
 # ARRIVALS_EXTRACT=0 reads an extraction of the same layout made before
 ARRIVALS_DIR     ?= $(FLAT_DIR)/arrivals
 ARRIVALS_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
 ARRIVALS_EXTRACT ?= 1
+ARRIVALS_CORNERS ?= SS FF
 clock-arrivals:
 	if [ $(ARRIVALS_EXTRACT) = 1 ]; then \
 	  cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
 	    --out $(ARRIVALS_SIGNOFF) > /dev/null; \
 	fi
 	mkdir -p $(ARRIVALS_DIR)
-	pids=""; for corner in SS FF; do \
+	pids=""; for corner in $(ARRIVALS_CORNERS); do \
 	  FLAT_CORNER=$$corner FLAT_LIBS="$(call flat_libs,$${corner})" FLAT_TOP_NETLIST=$(OUT)/final.v \
 	  FLAT_TOP_SPEF=$(ARRIVALS_SIGNOFF)/parasitics/$$corner.spef FLAT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v \
 	  FLAT_PARTITION_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/$$corner.spef \
@@ -113,7 +115,7 @@ clock-arrivals:
 	  pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
-	sed -n '/^Register clock arrivals/,/^ARRIVALS DONE/p' $(ARRIVALS_DIR)/arrivals_SS.log $(ARRIVALS_DIR)/arrivals_FF.log
+	sed -n '/^Register clock arrivals/,/^ARRIVALS DONE/p' $(foreach corner,$(ARRIVALS_CORNERS),$(ARRIVALS_DIR)/arrivals_$(corner).log)
 
 eco-signoff-round:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-arrivals \
@@ -161,7 +163,8 @@ top-flat:
 ifeq ($(FLAT_AFTER),1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=after
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-arrivals \
-	  ARRIVALS_DIR=$(FLAT_DIR)/after/arrivals ARRIVALS_SIGNOFF=$(FLAT_SIGNOFF)/stash_bridge.flat ARRIVALS_EXTRACT=0
+	  ARRIVALS_DIR=$(FLAT_DIR)/after/arrivals ARRIVALS_SIGNOFF=$(FLAT_SIGNOFF)/stash_bridge.flat ARRIVALS_EXTRACT=0 \
+	  ARRIVALS_CORNERS="SS TT FF"
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-error-test
 endif
 
@@ -336,3 +339,23 @@ flat-breakdown:
 	  grep -q '^BREAKDOWN DONE' $(BREAKDOWN_DIR)/breakdown_func_$$corner.log || { echo "flat-breakdown: no result at $$corner"; exit 1; }; \
 	  sed -n '/^Breakdown/,/^BREAKDOWN DONE/p' $(BREAKDOWN_DIR)/breakdown_func_$$corner.log; \
 	done
+
+# ----------------------------------------------------------------------------
+# Partition clock tree by level
+# ----------------------------------------------------------------------------
+
+# Levels, cells, wire and register file branches of the partition's tree
+# below its clk pin, on the sign-off command's extraction at SS and FF
+BREAKDOWN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+.PHONY: partition-clock-breakdown
+partition-clock-breakdown: flat-partition
+	for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner CLOCK_ROOT=clk CLOCK_DESIGN=stash_partition CLOCK_LIBS="$(call flat_libs,$${corner})" \
+	  CLOCK_LEFS="$(BREAKDOWN_LEFS)" CLOCK_NETLISTS=$(PARTITION_OUT)/final.v CLOCK_DEF=$(PARTITION_OUT)/final.def \
+	  CLOCK_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/$$corner.spef \
+	    $(VIEWER_EXE) -no_splash -threads 3 -exit $(PROJECT_ROOT)/flow/scripts/clock_tree_breakdown.tcl \
+	    > $(PROJECT_ROOT)/build/stash_partition/clock_breakdown_$$corner.txt 2>&1 || exit 1; \
+	done
+	grep -h -A4 '^Insertion from the root' $(PROJECT_ROOT)/build/stash_partition/clock_breakdown_*.txt
