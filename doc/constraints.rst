@@ -163,8 +163,9 @@ register clock to output                        110 ps    SDFHx1 with its output
 repeated wire along the spine                   1.6 ps    per um, a station register over four partitions,
                                                           288 ps for 177 um (run c12)
 top port buffer                                 34 ps     BUFx3, 18 to 34 ps
-clock alignment between the levels              10 ps     the rows' offset from the top's registers at SS
-                                                          that the clock balance leaves (runs t28, r02)
+clock alignment between the levels              5 ps      the aim for every partition copy and group of
+                                                          top registers at SS and FF (Specification,
+                                                          section 5), met in run r03
 register setup                                  30 ps
 ==============================================  ========  ===================================================
 
@@ -197,11 +198,11 @@ The derivation for each group is given below, with times in picoseconds.
 ==========  ====================  ======  ======  =====================  ===========  ==========
 Group       Needed outside        Budget  Left    Needed inside          Spare out    Spare in
 ==========  ====================  ======  ======  =====================  ===========  ==========
-spine in    110 + 186 + 10 = 306  333     313.7   278.9 (run p17)        27           34.8
-spine out   186 + 30 + 10 = 226   333     313.7   213.7 (run p17)        107          100.0
-outer out   330 + 34 + 10 = 374   390     256.7   199.7 (run p17)        16           57.0
-outer in    330 + 34 + 10 = 374   390     256.7   220.3 (run p17)        16           36.4
-scan        50 + 380 + 10 = 440   460     186.7   181.4 (run p17)        20           5.3
+spine in    110 + 186 + 5 = 301   333     313.7   278.9 (run p17)        32           34.8
+spine out   186 + 30 + 5 = 221    333     313.7   213.7 (run p17)        112          100.0
+outer out   330 + 34 + 5 = 369    390     256.7   199.7 (run p17)        21           57.0
+outer in    330 + 34 + 5 = 369    390     256.7   220.3 (run p17)        21           36.4
+scan        50 + 380 + 5 = 435    460     186.7   181.4 (run p17)        25           5.3
 shift       2000 + 1000 = 3000    3000    6980    as above               0            large
 ==========  ====================  ======  ======  =====================  ===========  ==========
 
@@ -217,14 +218,16 @@ its constraints.
 One term is left out of the needed outside parts, because it depends on the
 clock rather than on the floorplan: hold cells at the top. The 5% derate on
 each side of the clock path that the top's port reference and a partition
-register do not share asks the boundary paths for about 15 ps of hold at FF,
-more where the rows arrive after the top's registers at FF, and the top's
-repair places the cells for it outside the partition, at up to 58 ps at SS on
-one bus_data path and 36 ps on the credit inputs (run t28). Outer-edge
-budgets of 400 ps that take these cells were laid out at the partition (run
-p18), but the top on that partition settled with its rows 17 ps early at SS
-and missed flat setup on an output that the top times alone (runs t29, t30),
-so the budgets above stand. The scan budgets hold only if each chain starts
+register do not share asks the boundary paths for hold at FF, and the top's
+repair places the cells for it outside the partition. Since every top
+register shares the trunk with its row's partitions, the top's last stage
+keeps only the hold cells that flat timing needs and makes those that stay
+the smallest that keep 8 ps of flat hold, which left the credit inputs at
+most 386.5 ps outside the partition (run t33). Outer-edge budgets of 400 ps
+that take these cells were laid out at the partition (run p18) and given up
+(runs t29, t30), so the budgets above stand, and the alignment term is the
+only term that changed since release 1.1.
+The scan budgets hold only if each chain starts
 and ends within about 100 um of its pins, which the chain stitching
 respects. In shift mode the partition allows the top's 2.0 ns plus 1.0 ns
 for the wire across the die.
@@ -238,19 +241,19 @@ up to its early arrival for an output. The part inside is the period less
 the uncertainty, the budget and the worst slack at the partition's own
 ports in its timing sign-off. Both are given below for every port group of
 the partition, at SS in the func mode, in picoseconds. The outside part
-comes from the release run r02 (both levels read with the sign-off command's
-extraction), with that of release 1.0 (run c11) beside it, and the inside
-part from run p17, whose layout run r02 built again.
+comes from the release runs r02 and r03 (both levels read with the sign-off
+command's extraction), and the inside part from run p17, whose layout both
+runs built again.
 
 ==================  ======  ===========  ===========  ===========  =============  ==========
-Group               Budget  Outside 1.0  Outside r02  Flat slack   Inside, p17    Verdict
+Group               Budget  Outside r02  Outside r03  Flat slack   Inside, p17    Verdict
 ==================  ======  ===========  ===========  ===========  =============  ==========
-spine-edge inputs   333     434.4        338.3        101.9        278.9          over
-spine-edge outputs  333     276.1        169.1        199.1        213.7          within
-outer-edge outputs  390     406.9        374.8        31.0         199.7          within
-credit inputs       390     402.6        388.8        21.4         220.3          within
-scan inputs         460     340.9        306.0        119.0        181.4          within
-scan outputs        460     299.7        253.2        175.2        155.2          within
+spine-edge inputs   333     338.3        298.2        192.2        278.9          within
+spine-edge outputs  333     169.1        154.3        214.7        213.7          within
+outer-edge outputs  390     374.8        380.4        24.2         199.7          within
+credit inputs       390     388.8        391.1        29.3         220.3          over
+scan inputs         460     306.0        299.5        129.6        181.4          within
+scan outputs        460     253.2        297.7        147.2        155.2          within
 test inputs         3000    not timed    not timed    not timed    (shift only)   not judged
 ==================  ======  ===========  ===========  ===========  =============  ==========
 
@@ -260,17 +263,17 @@ inputs (scan_en, test_mode, mbist_mode) are held by case analysis in the
 func and mbist modes, and flat timing's shift groups leave them out, so
 their budget is not judged.
 
-The spine-edge inputs of the stations, the way mask and the throttles now
-meet their budget with 24 to 45 ps to spare (309.2 and 287.9 ps), because
-the layout bounds clock to output and wire into the spine-edge pins to
-310 ps (the budget less 5 ps of alignment and 18 ps for the difference
-between the flow's extraction and sign-off's). One bus_data path misses by
-5.3 ps: the repair after the bound placed two hold cells on it (57.7 ps at
-SS), which the rows' late clock at FF asks for (Open items in the README).
-Budgets taken from an earlier flat measurement (345 ps for the control
-inputs, 430 for bus_data, 400 for cfg_way_mask, 450 for the slice outputs)
-were laid out and signed off at the partition (run p15), but the top could
-not then be closed on its views (runs t17 to t22).
+The spine-edge inputs meet their budget with 35 ps to spare. The layout
+bounds clock to output and wire into the spine-edge pins to 310 ps (the
+budget less 5 ps of alignment and 18 ps for the difference between the
+flow's extraction and sign-off's), and the bus_data path no longer needs
+hold cells, since its station and its partitions share the clock down to
+their row's driver. One credit input, slice_credit_tag[66], misses by
+1.1 ps on an RVT input buffer (Open items in the README). Budgets taken
+from an earlier flat measurement (345 ps for the control inputs, 430 for
+bus_data, 400 for cfg_way_mask, 450 for the slice outputs) were laid out
+and signed off at the partition (run p15), but the top could not then be
+closed on its views (runs t17 to t22).
 
 6 Margin against flat timing
 ============================
@@ -319,9 +322,27 @@ slice outputs     hold    17.5         24.2        +6.7   -26.2 to +7.2
 credit inputs     hold    12.6         6.1         -6.5   -6.5 to -5.6
 ================  ======  ===========  ==========  =====  ==============
 
-The shift on the inputs into the top's own registers is now 9 ps at SS and
-6.4 ps at FF, with the other sign, because the partitions' registers arrive
-about 10 ps before the top's at SS and 13 ps after them at FF (Section 5).
+The shift on the inputs into the top's own registers was then 9 ps at SS and
+6.4 ps at FF, with the other sign, because the partitions' registers arrived
+about 10 ps before the top's at SS and 13 ps after them at FF.
+
+In release 1.2 every group of registers meets one reference instant
+(Specification, section 5), and the errors fall to about 1.5 ps on the
+inputs, as below (run r03, build/stash_bridge/flat/after/model_error.txt).
+
+================  ======  ===========  ==========  =====  ==============
+Group             Check   Flat slack   Views       Error  Range
+================  ======  ===========  ==========  =====  ==============
+slice outputs     setup   24.2         34.5        +10.3  -46.5 to +27.2
+credit inputs     setup   29.3         29.8        +0.5   +0.3 to +1.6
+link inputs       setup   16.4         17.9        +1.5   -21.5 to +1.6
+slice outputs     hold    14.5         34.1        +19.6  -31.3 to +20.2
+credit inputs     hold    9.9          11.0        +1.1   +1.1 to +2.0
+link inputs       hold    7.2          8.2         +1.0   +1.0 to +8.1
+================  ======  ===========  ==========  =====  ==============
+
+The slice outputs keep the spread of the partition's own clock tree, which
+the view reduces to one arc.
 
 A uniform margin in the flow's constraints would have to cover the widest
 range, over 40 ps on the slice outputs, and cost setup on every path. The
@@ -335,5 +356,7 @@ own estimate of a removed or added cell and the extraction that follows,
 and the 10 ps of view setup covers the wire that the new nets carry only
 after extraction (5.4 ps on one path of run t24). Outputs that meet setup
 also lose the hold buffers that flat hold does not need, down to 10 ps of
-flat hold (ECO_FLAT_RECOVER_MARGIN). The sign-off constraints are not
-changed by any of this.
+flat hold (ECO_FLAT_RECOVER_MARGIN), and inputs down to 8 ps
+(ECO_FLAT_INPUT_RECOVER_MARGIN), a hold buffer that must stay being made the
+smallest BUFx2 that keeps it. The sign-off constraints are not changed by
+any of this.

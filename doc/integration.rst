@@ -89,11 +89,28 @@ constraints and in those under which the timing views were written
 100 C) and hold at SS and FF. The clock muxes are built from an inverter and an
 AO22 and are not glitch-free, so test_mode and mbist_mode may change only while
 the bridge is idle, and test_mode only while both resets are asserted
-(Interface, section 9). The top drives the partitions' clk pins from a trunk of
-its own with arms of equal length to the four rows, balanced on flat arrivals
-of both levels at SS and FF. In release 1.1 the partitions' registers arrive
-9 to 11 ps before the top's at SS and 13 to 14 ps after them at FF (run r02),
-against the aim of 5 ps in Specification, section 5.
+(Interface, section 9).
+
+The top distributes clk over one trunk for both levels. Each row's driver
+feeds its two partitions and the local trees of the top registers on its
+arm, and every partition copy and group of top registers lies within 5 ps
+of the mean of all main-clock registers at SS and FF (Specification,
+section 5). That mean is the block's clock insertion from the clk pin, to
+which the flit layer's and the mesh's clocks are balanced. It is given
+below, nominal and flat on the sign-off command's extraction of both
+levels, with the spread of the register arrivals (release run r03).
+
+======  =========  ===============  ===============================
+Corner  Insertion  Registers, ps    Groups from the insertion
+======  =========  ===============  ===============================
+SS      496.6 ps    484.9 to 520.1       -3.9 to +3.6 ps
+TT      390.1 ps    378.1 to 411.8       -3.7 to +2.5 ps
+FF      329.8 ps    317.4 to 351.4       -2.3 to +2.3 ps
+======  =========  ===============  ===============================
+
+ring_clk reaches its 125 registers at 506.3 ps (SS), 394.6 ps (TT) and
+330.5 ps (FF) from its pin, through the same multiplexer kind, and in shift
+mode scan_clk drives both trees from one pin.
 
 3 Reset sequencing
 ==================
@@ -242,12 +259,12 @@ The shares and the measured drops are listed below.
 =======================  =====  ====================  ===
 Share                    Limit  Measured              Run
 =======================  =====  ====================  ===
-bumps to partition pins  2.0%   1.37%, worse rail     r01
-inside a partition       0.5%   0.33%, worse rail     r01
+bumps to partition pins  2.0%   1.37%, worse rail     r03
+inside a partition       0.5%   0.33%, worse rail     r03
 =======================  =====  ====================  ===
 
-Sign-off reported 398.39 mW for the bridge and 46.72 mW for one partition
-(release run r01). Each register file counts with an estimate of 1.2 mW
+Sign-off reported 402.03 mW for the bridge and 46.72 mW for one partition
+(release run r03). Each register file counts with an estimate of 1.2 mW
 (64x64) or 0.5 mW (32x46), because its view has no corner but typical.
 
 8 M6 tracks reserved for the top
@@ -272,9 +289,9 @@ the partitions. The hand-off check fails on an abstract that closes a band.
 Each level is handed off with Liberty views at SS, TT and FF. Each corner is
 written in a session of its own with only that corner loaded, because a model
 written with several corners loaded takes the slow clock-to-output at every
-corner. The views are written from the routed layout with the layout flow's own
-extraction and with propagated clocks, so the clock tree of the level is inside
-every arc. The partition's view is written under its flow constraints and the
+corner. The views are written from the routed layout with the sign-off
+command's extraction of that corner and with propagated clocks, so the clock
+tree of the level is inside every arc. The partition's view is written under its flow constraints and the
 top's under its functional constraints, with every driving cell dropped, so no
 port carries a driver in the model, the clock port included. The chip's own
 drivers apply, and the 4 fF output load of the constraints stays.
@@ -283,38 +300,31 @@ The register files have a typical view only, which is used at every corner with
 a 10% derate, so every figure that involves them is an estimate. These are the
 partition's paths through them, the macro hold of Specification, section 11,
 and their power. The top's view holds functional mode, and shift and mbist are
-timed with the mode constraints on the netlist and SPEF. Note that the SPEF
-comes from the sign-off command's extraction and the views from the flow's. On
-the top the flow's extraction gave the register tree 22 ps less latency at SS
-than sign-off's (run t15).
+timed with the mode constraints on the netlist and SPEF, which comes from the
+same extraction as the views.
 
 The top's last layout stage repairs each port against flat timing of both
 levels, so the views and the flat reading differ at the ports by a measured
 model error (Constraints and port budgets, section 6). On the views the
-top keeps 0.0 ps of setup slack at SS (past the scan lockup latch) and
-14.9 ps of hold slack (release run r01). Flat timing of that top with eight
-copies of the partition, both read with the sign-off extraction of each
-corner, gave the slacks below (run r01, mbist as func).
+top keeps +17.7 ps of setup slack at SS and +6.9 ps of hold slack
+(release run r03). Flat timing of that top with eight copies of the
+partition, both read with the sign-off extraction of each corner, gave the
+worst slacks below (run r03, mbist as func).
 
-=====  ======  ===================================  ======================
-Mode   Corner  Setup                                Hold
-=====  ======  ===================================  ======================
-func   SS      0.0 ps, scan lockup latch            +33.3 ps
-func   FF      +68.6 ps                             +3.1 ps
-shift  SS      +47.1 ps                             +31.4 ps
-shift  FF      +292.1 ps                            +1.5 ps
-=====  ======  ===================================  ======================
+=====  ======  ==========  =========
+Mode   Corner  Setup       Hold
+=====  ======  ==========  =========
+func   SS      +16.4 ps    +24.9 ps
+func   FF      +151.5 ps   +7.2 ps
+shift  SS      +579.0 ps   +21.6 ps
+shift  FF      +625.5 ps   +6.7 ps
+=====  ======  ==========  =========
 
-Every flat path meets timing, but at SS the top takes more than the
-partition's budgets outside it on the spine inputs (434.4 ps against
-333 ps), the slice outputs (406.9 ps against 390 ps) and the credit inputs
-(402.6 ps against 390 ps), so flat timing still fails and the design as a
-whole is not signed off. Against flat timing, the views read the inputs
-into the top's registers 10.5 ps better in setup at SS and 13.3 ps worse in
-hold at FF, and the slice outputs between 42.6 ps worse and 15.1 ps better
-in setup. Chip timing built on the views alone must allow for that error
-at the slice ports, whose 330 ps budgets (Interface, section 1) are met on
-the views and in flat timing.
+Every flat path meets timing, and every port group of the partition but one
+stays within its budget outside the partition: one credit input,
+slice_credit_tag[66], takes 391.1 ps against 390 ps, so flat timing still
+fails and the design as a whole is not signed off. The slice ports' 330 ps
+budgets (Interface, section 1) are met on the views and in flat timing.
 
 10 Hand-off files
 =================
@@ -322,7 +332,7 @@ the views and in flat timing.
 ``make handoff`` builds both levels, writes the top's views, extracts both
 levels with the sign-off command's parasitics stage, and collects the files
 below in ``build/handoff/``, those of a level in a folder named stash_partition
-or stash_bridge. Run r02 records the target on the release layouts.
+or stash_bridge. Run r03 records the target on the release layouts.
 
 ==========================================  ====================================================
 File                                        Content

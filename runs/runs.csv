@@ -76,3 +76,8 @@ r02,2026-12-23,4a727e9,both,release,0.0,0.0,3.1,0,0,,,"make -j2 signoff JOBS=6 S
 ci03,2026-12-23,4a727e9,both,ci,0.0,0.0,3.1,0,0,,,".ci/run from a fresh clone with an empty HOME, alone on the machine: pass in 1,435 s (23.9 min); the partition routed stages and equivalence run beside the top layout, and the flat stage skips its measurement after the repair"
 c13,2026-12-23,4a727e9,stash_partition,clock tree breakdown,,,,,,,,"partition clock tree of r02 by level on sign-off extraction, nominal: register insertion 192.6 ps SS and 121.5 ps FF (not 186.2/118.3 of p16), five BUFx12f levels balanced to the far corner from a pin 11.5 um from the south corner, wire 37.5 ps SS / 38.3 ps FF; far slice register files only 9.1 ps SS / 4.6 ps FF ahead of the register mean, so no register cut fits before that branch is rebuilt; SLVT swaps measured on the same parasitics, best fit about -23 ps SS / -7.5 ps FF with the branch rebuilt (estimate)"
 e08,2026-12-23,2be6179+,both,mutant equivalence,,,,,,,,"make mutant-proofs, 4 threads, 16 s: survivors 22 (sp_head.sv:93, queue head in a view of the address macro with at most 32 lines queued), 3 (sb_reset.sv:52) and 26 (sp_tracker.sv:45) proved equivalent from reset; three neighbours refuted as expected; partition main bench now checks bist_done on a partition beside the bridge, extra bench removed: mutants 29 of 30 and 20 of 20 by the main bench, mutant 28 caught by the mbist run"
+t31,2026-12-23,2bb6d73+,stash_bridge,flat stage,13.9,0.0,3.3,0,0,,,"one clock distribution for both levels: group roots on the row arms, local trees from the partition's buffers, lockup latches by branch; first layouts had the trunk buffered as data nets (+430 ps), a row 3 lockup latch 600 um away (+61 ps) and group nets named like their roots; with two rounds rows 0 to 2 +5.3, +6.2, -8.5 ps SS from the mean, credit inputs 407.9 ps against 390"
+t32,2026-12-23,2bb6d73+,stash_bridge,flat stage,8.6,0.0,-0.3,0,0,,,"three sign-off rounds, each chain's own cell delays, 0.5 ps per changed cell: every group within 5 ps at SS and FF; credit inputs 402.8 ps (17 ports over 390) on BUFx4 RVT hold buffers; shift FF hold -0.3 ps on link_addr[1] with the input recovery margin at 5"
+t33,2026-12-23,2bb6d73+,stash_bridge,flat stage,9.0,0.0,-0.4,0,0,,,"hold buffers that must stay made the smallest BUFx2 (919 on 676 input paths), recovery margin 8: credit inputs 386.5 ps; link_addr[1] shift FF hold -0.4 ps, then mended on its earliest path (8.8 ps in a trial), after which slice_occupancy[167] showed -0.4 ps on this development layout"
+r03,2026-12-23,d9156d8,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 64.5 min: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included), top setup +17.7 ps, hold +6.9 ps; scan shift, four-state, MBIST simulations and mutant proofs pass; make handoff passes (12 min 11 s); flat timing fails on one budget only: slice_credit_tag[66] 391.1 ps against 390; all slacks met, every group within 5 ps (-3.9 to +3.6 SS, -2.3 to +2.3 FF); 335,112 cells (8 x 37,561 and 34,624), 3,148 hold buffers at the top"
+ci04,2026-12-23,8d01dd0,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r03 and make handoff: pass in 1,501 s (25.0 min), mutant proofs included"

@@ -4,19 +4,19 @@ stash_bridge,bench_ingress_latency_cycles,9
 stash_bridge,bench_mbist_cycles,2603
 stash_bridge,bench_occupancy_loop_cycles,4
 stash_bridge,bench_stash_gbps,48.01
-stash_bridge,cell_area_um2,3920.81
+stash_bridge,cell_area_um2,3935.75
 stash_bridge,core_area_um2,165633
 stash_bridge,die_area_um2,165753
 stash_bridge,excepted_endpoints,138
 stash_bridge,exceptions,16
-stash_bridge,hold_slack_ns,0.003084
+stash_bridge,hold_slack_ns,0.006864
 stash_bridge,max_delays_ns,0.6667
 stash_bridge,period_ns,0.6667
-stash_bridge,power_mw,401.168
-stash_bridge,setup_slack_ns,0
+stash_bridge,power_mw,402.031
+stash_bridge,setup_slack_ns,0.017654
 stash_bridge,synth_cells,9110
-stash_bridge,timed_endpoints,66956
-stash_bridge,wire_length_um,465798
+stash_bridge,timed_endpoints,66974
+stash_bridge,wire_length_um,463755
 stash_partition,bench_hot_slice_gbps,48
 stash_partition,bench_ingress_latency_cycles,9
 stash_partition,bench_mbist_cycles,2603
