@@ -223,7 +223,13 @@ repair places the cells for it outside the partition. Since every top
 register shares the trunk with its row's partitions, the top's last stage
 keeps only the hold cells that flat timing needs and makes those that stay
 the smallest that keep 8 ps of flat hold, which left the credit inputs at
-most 386.5 ps outside the partition (run t33). Outer-edge budgets of 400 ps
+most 386.5 ps outside the partition on one layout (run t33) and one input
+at 391.1 ps on another (run r03), behind an RVT input buffer of 40.9 ps at
+SS. The stage therefore also measures, flat at SS, the part outside the
+partition of every top input that enters one, and where it comes within
+3 ps of the budget makes the cells ahead of the partition faster, one
+threshold voltage at a time, while flat hold keeps 8 ps (run t34: 386.4 ps
+at most on the r03 layout). Outer-edge budgets of 400 ps
 that take these cells were laid out at the partition (run p18) and given up
 (runs t29, t30), so the budgets above stand, and the alignment term is the
 only term that changed since release 1.1.

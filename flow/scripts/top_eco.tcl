@@ -637,12 +637,164 @@ proc flat_input_recover {block hold recover} {
     if {$changed} {
       incr ports
     }
+    dict set ::flat_hold_left $port $hold_slack
   }
   if {[llength $removed]} {
     remove_buffers {*}$removed
   }
   puts "Flat: [llength $removed] hold buffers off and $swapped made smaller on $ports input paths"
   return $nets
+}
+
+# The flat part outside the partition of each input that enters one, from
+# the flat session at SS (outside_func_SS.txt), in ps
+proc flat_outside {} {
+  set file $::env(ECO_FLAT_DIR)/outside_func_SS.txt
+  if {![file exists $file]} {
+    error "ECO_FLAT_DIR holds no outside_func_SS.txt"
+  }
+  set outside [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign $line port copy ps
+    if {![string is double -strict $ps]} {
+      error "outside_func_SS.txt: unparsed line: $line"
+    }
+    dict set outside $port $ps
+  }
+  close $stream
+  return $outside
+}
+
+# Where an input's worst path enters the partition on the views, and the
+# cells ahead of that pin on it
+proc input_boundary {port} {
+  set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay max] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  set pins [[$path_end path] pins]
+  if {[get_full_name [lindex $pins 0]] ne $port} {
+    set pins [lreverse $pins]
+  }
+  set cells {}
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[regexp {^u_partition_[0-7]/} $name]} {
+      return [list $name $cells]
+    }
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  return ""
+}
+
+proc pin_arrivals {name} {
+  set pin [get_pins $name]
+  set late  [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+  return [list $late $early]
+}
+
+# Late arrivals where each input of a budgeted group enters the partition,
+# before this step's edits
+proc input_boundaries {outside} {
+  set boundaries [dict create]
+  foreach port [dict keys $outside] {
+    if {[input_budget $port] eq ""} {
+      continue
+    }
+    set boundary [input_boundary $port]
+    if {$boundary ne ""} {
+      set pin [lindex $boundary 0]
+      dict set boundaries $port [list $pin [lindex [pin_arrivals $pin] 0]]
+    }
+  }
+  return $boundaries
+}
+
+proc input_budget {port} {
+  foreach {pattern budget} $::env(ECO_FLAT_INPUT_BUDGETS) {
+    if {[string match $pattern $port]} {
+      return $budget
+    }
+  }
+  return ""
+}
+
+# The cells ahead of the partition on an input whose flat part outside it
+# comes within ECO_FLAT_BUDGET_MARGIN of its budget are made faster, one
+# threshold voltage at a time, best gain for the hold it costs first, while
+# flat hold keeps the input recovery margin. The buffer at
+# slice_credit_tag[66] was a BUFx4_ASAP7_75t_R of 40.9 ps at SS, and the
+# input took 391.1 ps outside against 390 with 17.4 ps of flat hold at FF
+# (run r03). Figures on the views count from the flat session's before this
+# step, so the hold buffers that came off earlier in it count too.
+proc flat_input_budget {outside boundaries hold recover margin} {
+  set swaps 0
+  set ports 0
+  set left 0
+  foreach port [lsort [dict keys $boundaries]] {
+    lassign [dict get $boundaries $port] pin start
+    set budget [input_budget $port]
+    set late [lindex [pin_arrivals $pin] 0]
+    set estimate [expr {[dict get $outside $port] + $late - $start}]
+    if {$estimate <= $budget - $margin} {
+      continue
+    }
+    set hold_left [expr {[dict exists $::flat_hold_left $port] ? [dict get $::flat_hold_left $port] :
+                         ([dict exists $hold $port] ? [dict get $hold $port] : 0.0)}]
+    set first $estimate
+    set changes {}
+    while {$estimate > $budget - $margin} {
+      set best ""
+      foreach name [lindex [input_boundary $port] 1] {
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set faster [faster_master $master]
+        if {$faster eq ""} {
+          continue
+        }
+        lassign [pin_arrivals $pin] late_before early_before
+        replace_cell $inst $faster
+        lassign [pin_arrivals $pin] late_after early_after
+        replace_cell $inst $master
+        set gain [expr {$late_before - $late_after}]
+        set lost [expr {max(0.0, $early_before - $early_after)}]
+        if {$gain <= 0.1 || $hold_left - $lost < $recover} {
+          continue
+        }
+        set worth [expr {$gain / max($lost, 0.1)}]
+        if {$best eq "" || $worth > [lindex $best 0]} {
+          set best [list $worth $name $master $faster $gain $lost]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best worth name master faster gain lost
+      replace_cell [get_cells $name] $faster
+      set estimate  [expr {$estimate - $gain}]
+      set hold_left [expr {$hold_left - $lost}]
+      lappend changes "$name $master -> $faster"
+      incr swaps
+    }
+    dict set ::flat_hold_left $port $hold_left
+    if {[llength $changes]} {
+      incr ports
+    }
+    set verdict [expr {$estimate <= $budget - $margin ? "within" : "left"}]
+    if {$verdict eq "left"} {
+      incr left
+    }
+    puts [format "Flat: %s %.1f ps outside against %d, %.1f ps after (%s), hold %.1f ps left: %s" \
+      $port $first $budget $estimate $verdict $hold_left [expr {[llength $changes] ? [join $changes ", "] : "no faster cell"}]]
+  }
+  puts "Flat: $swaps cells made faster on $ports inputs near their budget, $left left over it"
 }
 
 # Where a cell behind an input's buffer costs the input's setup, one goes
@@ -877,9 +1029,14 @@ switch -glob $step {
     # that the functional step refused.
     lassign [flat_slacks] flat_setup flat_hold flat_timed
     if {$name eq "func"} {
+      set ::flat_hold_left [dict create]
+      set flat_outside [flat_outside]
+      set boundaries [input_boundaries $flat_outside]
       set removed_nets [flat_outputs $block $flat_setup $flat_hold $::env(ECO_FLAT_MARGIN) \
         $::env(ECO_FLAT_RECOVER_MARGIN)]
       lappend removed_nets {*}[flat_input_recover $block $flat_hold $::env(ECO_FLAT_INPUT_RECOVER_MARGIN)]
+      flat_input_budget $flat_outside $boundaries $flat_hold $::env(ECO_FLAT_INPUT_RECOVER_MARGIN) \
+        $::env(ECO_FLAT_BUDGET_MARGIN)
       flat_inputs $block $flat_hold $::env(ECO_FLAT_MARGIN)
       flat_output_hold $block $flat_hold $flat_setup $::env(ECO_FLAT_MARGIN)
     } else {

@@ -149,3 +149,10 @@ export ECO_FLAT_INPUT_RECOVER_MARGIN = 8
 # flat hold. Sign-off read 5.4 ps less on one such path than the stage's
 # session (run t24).
 export ECO_FLAT_INPUT_SETUP          = 10
+
+# Budgets of the top inputs that enter a partition, ps (Constraints, section
+# 5), and what the last stage keeps below them where it makes their cells
+# faster: its figure came within 0.2 ps of flat timing's on the release 1.2
+# layout (391.1 ps, run r03)
+export ECO_FLAT_INPUT_BUDGETS = slice_credit_* 390 scan_in* 460
+export ECO_FLAT_BUDGET_MARGIN = 3
