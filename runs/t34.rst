@@ -69,5 +69,5 @@ verdict                           FAIL, 2 of 6     PASS, 6 of 6
 The flat port sessions after the stage found no setup or hold miss in the
 six flat readings. The worst credit input is now slice_credit_tag[145] at
 386.2 ps by the stage's own table; the stage left it alone, since it lies
-within 3 ps of the budget by 0.8 ps. The sign-off command was not run on
+3.8 ps below the budget, outside the 3 ps band. The sign-off command was not run on
 this copy; the release run that follows runs it.
