@@ -165,7 +165,7 @@ repeated wire along the spine                   1.6 ps    per um, a station regi
 top port buffer                                 34 ps     BUFx3, 18 to 34 ps
 clock alignment between the levels              5 ps      the aim for every partition copy and group of
                                                           top registers at SS and FF (Specification,
-                                                          section 5), met in run r03
+                                                          section 5), met in runs r03 and r04
 register setup                                  30 ps
 ==============================================  ========  ===================================================
 
@@ -247,17 +247,18 @@ up to its early arrival for an output. The part inside is the period less
 the uncertainty, the budget and the worst slack at the partition's own
 ports in its timing sign-off. Both are given below for every port group of
 the partition, at SS in the func mode, in picoseconds. The outside part
-comes from the release runs r02 and r03 (both levels read with the sign-off
+comes from the release runs r02 and r04 (both levels read with the sign-off
 command's extraction), and the inside part from run p17, whose layout both
-runs built again.
+runs built again. Release run r03 gave the figures of r04 but for the
+credit inputs, 391.1 ps over the budget.
 
 ==================  ======  ===========  ===========  ===========  =============  ==========
-Group               Budget  Outside r02  Outside r03  Flat slack   Inside, p17    Verdict
+Group               Budget  Outside r02  Outside r04  Flat slack   Inside, p17    Verdict
 ==================  ======  ===========  ===========  ===========  =============  ==========
 spine-edge inputs   333     338.3        298.2        192.2        278.9          within
 spine-edge outputs  333     169.1        154.3        214.7        213.7          within
 outer-edge outputs  390     374.8        380.4        24.2         199.7          within
-credit inputs       390     388.8        391.1        29.3         220.3          over
+credit inputs       390     388.8        386.4        29.3         220.3          within
 scan inputs         460     306.0        299.5        129.6        181.4          within
 scan outputs        460     253.2        297.7        147.2        155.2          within
 test inputs         3000    not timed    not timed    not timed    (shift only)   not judged
@@ -274,8 +275,9 @@ bounds clock to output and wire into the spine-edge pins to 310 ps (the
 budget less 5 ps of alignment and 18 ps for the difference between the
 flow's extraction and sign-off's), and the bus_data path no longer needs
 hold cells, since its station and its partitions share the clock down to
-their row's driver. One credit input, slice_credit_tag[66], misses by
-1.1 ps on an RVT input buffer (Open items in the README). Budgets taken
+their row's driver. The credit inputs keep 3.6 ps of their budget, after
+the last stage made one input buffer faster (run r04; in run r03
+slice_credit_tag[66] missed by 1.1 ps on that buffer's RVT version). Budgets taken
 from an earlier flat measurement (345 ps for the control inputs, 430 for
 bus_data, 400 for cfg_way_mask, 450 for the slice outputs) were laid out
 and signed off at the partition (run p15), but the top could not then be

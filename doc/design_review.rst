@@ -64,47 +64,47 @@ No   Failing case                          Severity  Fix                        
      ring_clk paths on scan_clk can race.            scan_en free                  shift mode
 16   A ring reset during an update can     medium    holding flops kept through    ring_reset
      load a mixed way mask.                          ring reset
-17   A trunk that reaches the rows at     medium    trunk to the spine's centre,  clock arrival tables
+17   A trunk that reaches the rows at      medium    trunk to the spine's centre,  clock arrival tables
      different distances, evened out                 arms of equal length to the   (runs t25, r02)
      with delay cells, leaves rows 9 to              four rows, and a balance on
      16 ps apart at FF once matched at               flat arrivals at SS and FF
      SS, because wire and cells scale                with two kinds of delay cell
      differently between corners.
-18   rst_main reaches all four throttles  medium    none: the estimate takes the  top sign-off setup
+18   rst_main reaches all four throttles   medium    none: the estimate takes the  top sign-off setup
      from the south band, up to 716 um,              bus nets' rate, and the path  (runs r01, t25, r02)
      which at the bus nets' 0.91 ps/um               met setup at the top's
      misses setup by about 130 ps.                   sign-off; the configuration
                                                      copy stands at the spine's
                                                      centre
-19   If the row 1 station also drove the  low       relay station with registers  flat timing spine
+19   If the row 1 station also drove the   low       relay station with registers  flat timing spine
      hop to rows 2 and 3, its partitions'            of its own above the row 1    input budgets
      inputs would share a 363 um net                 station                       (runs t27, r02)
      with four loads, the case of run
      c12.
-20   The spine input spare is overstated  low       budgets derived again from    Constraints, section
+20   The spine input spare is overstated   low       budgets derived again from    Constraints, section
      at 0.91 ps/um: about 29 ps outside,             the measured terms            5
      not 93.
-21   The link has 304 pins, not 305.      low       text corrected                CI floorplan check
-22   With only each row's station and     high      no register left on the       arrival tables of
+21   The link has 304 pins, not 305.       low       text corrected                CI floorplan check
+22   With only each row's station and      high      no register left on the       arrival tables of
      throttle on its arm, dispatch to the            multiplexer: the south band   every group, hold
      row 0 station and the relay to the              on the row 0 arm, the relay   cells by group
      row 2 station (about 310 bits each)             on the row 1 arm, the         (run r03)
      share their clock only up to the                configuration copy on the
      multiplexer, and the bus_data hold              row 2 arm
      cells move one stage up.
-23   The scan stitch takes the            high      chains stitched by clock      flat shift hold at FF,
+23   The scan stitch takes the             high      chains stitched by clock      flat shift hold at FF,
      multiplexer as every flop's domain,             branch, a lockup latch at     scan shift simulation
      so a top chain that steps between               each change of branch         (run r03)
      branches gets no lockup latch and
      misses hold at FF in shift.
-24   The credit inputs meet no station.   medium    the arrival aim covers every  arrival tables, credit
-     Their hold cells come from the                  group, each within 5 ps of    input budget (run r03)
+24   The credit inputs meet no station.    medium    the arrival aim covers every  arrival tables, credit
+     Their hold cells come from the                  group, each within 5 ps of    input budget (run r04)
      capture clock against the top's I/O             the mean of all main-clock
      reference, the mean of all its                  registers
      registers, which must not mix
      groups that disagree (1.2 ps spare
      at SS).
-25   Cutting the partition's register     medium    a cut stops at the slowest    partition macro hold
+25   Cutting the partition's register      medium    a cut stops at the slowest    partition macro hold
      tree below its slowest macro branch             macro branch plus 20 ps       and read setup at SS
      less 20 ps removes the macro clock              unless that branch is         and FF (run c13)
      lead (far slice macro hold at FF,               rebuilt

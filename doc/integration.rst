@@ -98,7 +98,8 @@ of the mean of all main-clock registers at SS and FF (Specification,
 section 5). That mean is the block's clock insertion from the clk pin, to
 which the flit layer's and the mesh's clocks are balanced. It is given
 below, nominal and flat on the sign-off command's extraction of both
-levels, with the spread of the register arrivals (release run r03).
+levels, with the spread of the register arrivals (release run r04, whose
+figures equal those of release run r03).
 
 ======  =========  ===============  ===============================
 Corner  Insertion  Registers, ps    Groups from the insertion
@@ -259,12 +260,12 @@ The shares and the measured drops are listed below.
 =======================  =====  ====================  ===
 Share                    Limit  Measured              Run
 =======================  =====  ====================  ===
-bumps to partition pins  2.0%   1.37%, worse rail     r03
-inside a partition       0.5%   0.33%, worse rail     r03
+bumps to partition pins  2.0%   1.37%, worse rail     r04
+inside a partition       0.5%   0.33%, worse rail     r04
 =======================  =====  ====================  ===
 
 Sign-off reported 402.03 mW for the bridge and 46.72 mW for one partition
-(release run r03). Each register file counts with an estimate of 1.2 mW
+(release run r04). Each register file counts with an estimate of 1.2 mW
 (64x64) or 0.5 mW (32x46), because its view has no corner but typical.
 
 8 M6 tracks reserved for the top
@@ -307,9 +308,9 @@ The top's last layout stage repairs each port against flat timing of both
 levels, so the views and the flat reading differ at the ports by a measured
 model error (Constraints and port budgets, section 6). On the views the
 top keeps +17.7 ps of setup slack at SS and +6.9 ps of hold slack
-(release run r03). Flat timing of that top with eight copies of the
+(release run r04). Flat timing of that top with eight copies of the
 partition, both read with the sign-off extraction of each corner, gave the
-worst slacks below (run r03, mbist as func).
+worst slacks below (run r04, mbist as func).
 
 =====  ======  ==========  =========
 Mode   Corner  Setup       Hold
@@ -320,10 +321,11 @@ shift  SS      +579.0 ps   +21.6 ps
 shift  FF      +625.5 ps   +6.7 ps
 =====  ======  ==========  =========
 
-Every flat path meets timing, and every port group of the partition but one
-stays within its budget outside the partition: one credit input,
-slice_credit_tag[66], takes 391.1 ps against 390 ps, so flat timing still
-fails and the design as a whole is not signed off. The slice ports' 330 ps
+Every flat path meets timing, every port group of the partition stays
+within its budget outside the partition (the credit inputs, the closest,
+take 386.4 ps against 390 ps), and every partition copy and group of top
+registers lies within 5 ps of the mean clock arrival, so flat timing passes
+in all six readings (run r04). The slice ports' 330 ps
 budgets (Interface, section 1) are met on the views and in flat timing.
 
 10 Hand-off files
@@ -332,7 +334,7 @@ budgets (Interface, section 1) are met on the views and in flat timing.
 ``make handoff`` builds both levels, writes the top's views, extracts both
 levels with the sign-off command's parasitics stage, and collects the files
 below in ``build/handoff/``, those of a level in a folder named stash_partition
-or stash_bridge. Run r03 records the target on the release layouts.
+or stash_bridge. Run r04 records the target on the release layouts.
 
 ==========================================  ====================================================
 File                                        Content

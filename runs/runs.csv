@@ -81,4 +81,6 @@ t32,2026-12-23,2bb6d73+,stash_bridge,flat stage,8.6,0.0,-0.3,0,0,,,"three sign-o
 t33,2026-12-23,2bb6d73+,stash_bridge,flat stage,9.0,0.0,-0.4,0,0,,,"hold buffers that must stay made the smallest BUFx2 (919 on 676 input paths), recovery margin 8: credit inputs 386.5 ps; link_addr[1] shift FF hold -0.4 ps, then mended on its earliest path (8.8 ps in a trial), after which slice_occupancy[167] showed -0.4 ps on this development layout"
 r03,2026-12-23,d9156d8,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 64.5 min: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included), top setup +17.7 ps, hold +6.9 ps; scan shift, four-state, MBIST simulations and mutant proofs pass; make handoff passes (12 min 11 s); flat timing fails on one budget only: slice_credit_tag[66] 391.1 ps against 390; all slacks met, every group within 5 ps (-3.9 to +3.6 SS, -2.3 to +2.3 FF); 335,112 cells (8 x 37,561 and 34,624), 3,148 hold buffers at the top"
 ci04,2026-12-23,8d01dd0,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r03 and make handoff: pass in 1,501 s (25.0 min), mutant proofs included"
-t34,2026-12-23,uncommitted,stash_bridge,flat stage,16.4,0.0,6.7,0,0,,,"r03 layouts from finish with the last stage measuring each input's part outside the partition flat at SS and making the cells ahead of it faster within 3 ps of its budget: input602 BUFx4 RVT -> LVT (-10.3 ps SS, -2.1 ps FF); outer_in 391.1 -> 386.4 ps, flat timing PASS in 6 of 6 sessions, all other figures unchanged"
+t34,2026-12-23,27572bb,stash_bridge,flat stage,16.4,0.0,6.7,0,0,,,"r03 layouts from finish with the last stage measuring each input's part outside the partition flat at SS and making the cells ahead of it faster within 3 ps of its budget: input602 BUFx4 RVT -> LVT (-10.3 ps SS, -2.1 ps FF); outer_in 391.1 -> 386.4 ps, flat timing PASS in 6 of 6 sessions, all other figures unchanged"
+r04,2026-12-23,33186fb,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 68.4 min, make exit 0: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included), top setup +17.7 ps, hold +6.9 ps; scan shift, four-state, MBIST simulations and mutant proofs pass; flat timing PASS in all six readings, credit inputs 386.4 ps against 390 (one input buffer RVT -> LVT by the last stage); make handoff passes (11 min 19 s); figures otherwise equal to r03"
+ci05,2026-12-23,33186fb,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r04 and make handoff: pass in 1,600 s (26.7 min), mutant proofs included"

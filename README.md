@@ -18,21 +18,27 @@ top).
 
 ## Status
 
-Release 1.2 is built by `make -j2 signoff` from a clean checkout of commit
-d9156d8 beside the locked limits (run r03), and the sign-off command gives
-**SIGNOFF PASS at both levels** in it: the partition with 28 checks and the top, with eight copies
-of that partition, with 29, the lock check included. The scan shift,
-four-state and MBIST simulations of the routed netlists and the mutant
-equivalence proofs pass, and `make handoff` passes in the same checkout.
+Release 1.2.1 is built by `make -j2 signoff` from a clean checkout of commit
+33186fb beside the locked limits (run r04), and the sign-off command gives
+**SIGNOFF PASS at both levels** in it: the partition with 28 checks and the
+top, with eight copies of that partition, with 29, the lock check included.
+Every one of the project's own scripts passes in the same run: the scan
+shift, four-state and MBIST simulations of the routed netlists, the mutant
+equivalence proofs, and **flat timing across both levels**, which meets
+every setup and hold path, every partition port budget and every clock
+arrival group in the func, shift and mbist modes at SS and FF. `make
+handoff` passes in the same checkout. The design is signed off at release
+1.2.1; `signoff/pending` is empty.
 
-The design as a whole is **not yet signed off**, because one of the
-project's own scripts, flat timing across both levels, still fails on one
-budget: one credit input takes 391.1 ps outside the partition against
-390 ps (see Open). Every flat setup and hold path meets in all three modes
-at SS and FF, and every partition copy and group of top registers lies
-within 5 ps of the mean of all main-clock registers at SS and FF.
+Release 1.2.1 changes only the top's last layout stage against release 1.2:
+the stage measures, flat at SS, the part outside the partition of every top
+input that enters one, and where it comes within 3 ps of its budget makes
+the cells ahead of the partition faster, one threshold voltage at a time,
+while flat hold keeps its margin (run t34). On the release layout it made
+one input buffer LVT, and the credit inputs' worst part fell from 391.1 to
+386.4 ps against 390. Every other figure equals release 1.2's.
 
-Release 1.2 changes the top against release 1.1 as follows:
+Release 1.2 changed the top against release 1.1 as follows:
 
 - one clock distribution for both levels: no main-clock register takes its
   clock off the multiplexer. Each row's driver on the trunk feeds its two
@@ -61,33 +67,39 @@ Closed: specification, interface, design review, protocol models, reference
 model, RTL, testbench with its goals, constraints of both levels in all three
 modes, both floorplans, grids, scan, clock trees, routing with no overflow
 and no router violation, GDS and hand-off views of both levels, every check
-of the sign-off command at both levels, flat timing's setup, hold and clock
-arrivals in every mode at SS and FF, and CI, which passed in 25.0 minutes from a fresh clone of commit
-8d01dd0 with an empty HOME beside the release run (run ci04), against its
-aim of 30.
+of the sign-off command at both levels, flat timing in every mode at SS and
+FF (slacks, partition budgets, clock arrivals), and CI, which passed in
+26.7 minutes from a fresh clone of commit 33186fb with an empty HOME beside
+the release run and `make handoff` (run ci05), against its aim of 30.
 
-Open (details in `signoff/pending` and `runs/`):
+Open and known limits (details in `runs/`):
 
-- flat timing across both levels (run r03): slice_credit_tag[66] takes
-  391.1 ps outside the partition against the credit inputs' budget of
-  390 ps. Its input buffer is an RVT BUFx4 (40.9 ps at SS) that the last
-  stage does not change while the input keeps 17.4 ps of flat hold at FF;
-  a faster buffer there is the next change. Every other group is within
-  its budget (spine inputs 298.2, spine outputs 154.3, slice outputs 380.4,
-  scan 299.5 and 297.7 ps);
 - the sign-off command's DRC samples the top's windows, and its LVS traces
   metal and vias to the cells' pins and the partitions' abstracts, since
   ASAP7 has no LVS deck; the register files have typical timing views only,
   so their paths, power and drop are estimates;
 - the far slice's register files lead its registers by 16.2 ps at SS and
   12.4 ps at FF, below the about 20 ps estimated in Specification, section
-  11; sign-off meets their hold and read setup (run c13).
+  11; sign-off meets their hold and read setup (run c13);
+- the top's clock skew figure (50.0 ps, within limits) is set by the seven
+  lockup latches, which arrive after every top register (run r04); why the
+  tree gives them late leaves was not traced;
+- the link inputs carry 1,551 hold buffers (1,015 in release 1.1); the
+  sign-off reading gives their hold checks no reconvergence credit against
+  the port reference register (run r04), but the rise was not compared on
+  the release 1.1 layout;
+- the proof of the rtl/sp_head.sv line 93 mutant holds under dispatch's
+  limit of 32 queued lines per slice, which a proof wrapper states and which
+  is not itself proved;
+- the removal-cost estimate of input hold buffers was off by up to 23 ps on
+  one development layout (runs t32, t33), not traced; the release layouts
+  meet flat hold.
 
 RTL: the RTL was frozen at commit c65c21a. Two changes followed, each with a
 reason: commit 0ec8868 holds the row throttle's compare until the main reset
 reaches the row (a failing gate-level run), and commit 71ea2a7 gives each row
 a station of its own (the flat delay terms of run c12, reviewed as findings
-17 to 21 of the Design review). Release 1.2 changes no RTL.
+17 to 21 of the Design review). Releases 1.2 and 1.2.1 change no RTL.
 
 ## Releases
 
@@ -96,39 +108,40 @@ a station of its own (the flat delay terms of run c12, reviewed as findings
 | 1.0 | 4a00842 (its records tagged v1.0) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks | fails on the partition budgets (434.4, 406.9, 402.6 ps against 333, 390, 390) | r01 |
 | 1.1 | 4a727e9 (its records tagged v1.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: hold -2.0 and -2.1 ps, bus_data 338.3 ps against 333, clock arrivals 14 ps apart | r02 |
 | 1.2 | d9156d8 (its records tagged v1.2) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails on one credit input's budget (391.1 ps against 390); all slacks and clock arrivals met | r03 |
+| 1.2.1 | 33186fb (its records tagged v1.2.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes: every slack, budget and clock arrival group in all modes at SS and FF | r04 |
 
 ## Targets and results
 
-The table compares the specification's targets with the release run r03,
+The table compares the specification's targets with the release run r04,
 made by `make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit d9156d8. Each other figure names its run; the runs are recorded in
+of commit 33186fb. Each other figure names its run; the runs are recorded in
 `runs/` (runs.csv and one record a run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top +17.7 ps | r03 |
-| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +6.9 ps | r03 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup +16.4 ps, hold +6.7 ps (shift, FF) | r03 (flat timing) |
-| partition budgets outside, flat | within each group's budget | credit inputs 391.1 ps against 390 (not met); spine inputs 298.2/333, spine outputs 154.3/333, slice outputs 380.4/390, scan 299.5 and 297.7/460 | r03 (flat timing) |
-| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -3.9 to +3.6 ps (SS), -2.3 to +2.3 ps (FF); insertion 496.6 ps SS, 390.1 ps TT, 329.8 ps FF | r03 (flat timing) |
-| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r03 |
-| SLVT share of cells | at most 35% | partition 10.1%, top 28.0% (18.3% in release 1.1; the hold buffers made smaller are SLVT first) | r03 (checks/vt_share.py) |
-| static drop, partition share | at most 0.5% | 0.33% | r03 |
-| static drop, top share | at most 2.0% | 1.37% | r03 |
-| ingress to slice port | at most 10 cycles | 9 | r03 (bench, latency run) |
-| occupancy loop | at most 8 cycles | 4 | r03 (bench, latency run) |
-| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r03 (bench, workload run) |
-| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r03 (bench, hot_slice run) |
-| partition utilization | 62% | 61.6% | r03 |
-| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r03 |
-| channels between rows | at most 10 um | 8.64 um | r03 |
-| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top (7 lockup latches, one at each change of clock branch or domain), all 136 shifted intact | r03 (scan shift) |
-| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r03 (MBIST) |
-| clock skew at the registers | sign-off limits | partition 30.1 ps, top 50.0 ps (port skew 28.4 ps) | r03 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 by its own bench and 20 of 20, top 28 of 30 and 20 of 20; the three survivors proved equivalent | r03, e08 |
-| cells | about 300,000 and 160 macros | 335,112 placed (8 x 37,561 and 34,624 at the top), 160 macros | r03 |
-| hold buffers at the top | few | 3,148 (1,551 link inputs, 1,037 top logic, 363 occupancy, 76 credit, 121 others) | r03 (hold_cells.py) |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r03 |
+| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top +17.7 ps | r04 |
+| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +6.9 ps | r04 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup +16.4 ps, hold +6.7 ps (shift, FF) | r04 (flat timing) |
+| partition budgets outside, flat | within each group's budget | credit inputs 386.4/390 (391.1 in release 1.2), spine inputs 298.2/333, spine outputs 154.3/333, slice outputs 380.4/390, scan 299.5 and 297.7/460 | r04 (flat timing) |
+| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -3.9 to +3.6 ps (SS), -2.3 to +2.3 ps (FF); insertion 496.6 ps SS, 390.1 ps TT, 329.8 ps FF | r04 (flat timing) |
+| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r04 |
+| SLVT share of cells | at most 35% | partition 10.1%, top 28.0% (18.3% in release 1.1; the hold buffers made smaller are SLVT first) | r04 (checks/vt_share.py) |
+| static drop, partition share | at most 0.5% | 0.33% | r04 |
+| static drop, top share | at most 2.0% | 1.37% | r04 |
+| ingress to slice port | at most 10 cycles | 9 | r04 (bench, latency run) |
+| occupancy loop | at most 8 cycles | 4 | r04 (bench, latency run) |
+| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r04 (bench, workload run) |
+| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r04 (bench, hot_slice run) |
+| partition utilization | 62% | 61.6% | r04 |
+| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r04 |
+| channels between rows | at most 10 um | 8.64 um | r04 |
+| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top (7 lockup latches, one at each change of clock branch or domain), all 136 shifted intact | r04 (scan shift) |
+| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r04 (MBIST) |
+| clock skew at the registers | sign-off limits | partition 30.1 ps, top 50.0 ps (port skew 28.4 ps) | r04 |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 by its own bench and 20 of 20, top 28 of 30 and 20 of 20; the three survivors proved equivalent | r04, e08 |
+| cells | about 300,000 and 160 macros | 335,112 placed (8 x 37,561 and 34,624 at the top), 160 macros | r04 |
+| hold buffers at the top | few | 3,148 (1,551 link inputs, 1,037 top logic, 363 occupancy, 76 credit, 121 others) | r04 (hold_cells.py) |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r04 |
 
 ## Repository
 
