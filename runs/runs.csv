@@ -84,3 +84,4 @@ ci04,2026-12-23,8d01dd0,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with 
 t34,2026-12-23,27572bb,stash_bridge,flat stage,16.4,0.0,6.7,0,0,,,"r03 layouts from finish with the last stage measuring each input's part outside the partition flat at SS and making the cells ahead of it faster within 3 ps of its budget: input602 BUFx4 RVT -> LVT (-10.3 ps SS, -2.1 ps FF); outer_in 391.1 -> 386.4 ps, flat timing PASS in 6 of 6 sessions, all other figures unchanged"
 r04,2026-12-23,33186fb,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 68.4 min, make exit 0: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included), top setup +17.7 ps, hold +6.9 ps; scan shift, four-state, MBIST simulations and mutant proofs pass; flat timing PASS in all six readings, credit inputs 386.4 ps against 390 (one input buffer RVT -> LVT by the last stage); make handoff passes (11 min 19 s); figures otherwise equal to r03"
 ci05,2026-12-23,33186fb,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r04 and make handoff: pass in 1,600 s (26.7 min), mutant proofs included"
+ci06,2026-12-23,47ef0ba,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle: pass in 1,891 s (31.5 min), over the 30-minute aim; same build inputs as ci05 (26.7 min), the difference not traced"

@@ -71,6 +71,9 @@ of the sign-off command at both levels, flat timing in every mode at SS and
 FF (slacks, partition budgets, clock arrivals), and CI, which passed in
 26.7 minutes from a fresh clone of commit 33186fb with an empty HOME beside
 the release run and `make handoff` (run ci05), against its aim of 30.
+A second CI run, on the records commit 47ef0ba with the machine otherwise
+idle, passed in 31.5 minutes (run ci06), over that aim; both runs build the
+same inputs, and why the second was slower was not traced.
 
 Open and known limits (details in `runs/`):
 
@@ -91,6 +94,8 @@ Open and known limits (details in `runs/`):
 - the proof of the rtl/sp_head.sv line 93 mutant holds under dispatch's
   limit of 32 queued lines per slice, which a proof wrapper states and which
   is not itself proved;
+- CI's time: 26.7 minutes in run ci05 and 31.5 in run ci06 on the same
+  build inputs, against an aim of 30;
 - the removal-cost estimate of input hold buffers was off by up to 23 ps on
   one development layout (runs t32, t33), not traced; the release layouts
   meet flat hold.
