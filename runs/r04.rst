@@ -57,8 +57,10 @@ Flat timing passes in all six readings:
 
   FLAT PASS func SS: setup wns 16.4 tns 0.0, hold wns 24.9
   FLAT PASS shift SS: setup wns 579.0 tns 0.0, hold wns 21.6
+  FLAT PASS mbist SS: setup wns 16.4 tns 0.0, hold wns 24.9
   FLAT PASS func FF: setup wns 151.5 tns 0.0, hold wns 7.2
   FLAT PASS shift FF: setup wns 625.5 tns 0.0, hold wns 6.7
+  FLAT PASS mbist FF: setup wns 151.5 tns 0.0, hold wns 7.2
 
 =========  ======  ===========  ===========
 Group      Budget  Outside r03  Outside r04
