@@ -92,7 +92,7 @@ endef
 .PHONY: checks scan-sim scan-sim-partition scan-sim-bridge fourstate-sim fourstate-rtl fourstate-netlist \
         mbist-sim mbist-sim-stuck flat-timing
 
-checks: scan-sim fourstate-sim mbist-sim mbist-sim-stuck flat-timing
+checks: scan-sim fourstate-sim mbist-sim mbist-sim-stuck flat-timing power-breakdown
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -223,3 +223,71 @@ flat-timing: $(TOP_NETLIST) $(PARTITION_NETLIST) $(flat_spefs) \
 	  echo "flat-timing: FLAT FAIL: $$failed of $$sessions sessions, top $(TOP_STAGE) ($$(( $$(date +%s) - start )) s)"; \
 	  exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# Reads the routed databases of the sign-off runs, which the layout tool's own
+# database reader refuses (older schema), so these sessions run the viewer
+ifndef POWER_EXE
+POWER_EXE := $(shell $(MAKE) --no-print-directory -s -f $(CHECKS_ROOT)/tools/tools.mk \
+               --eval 'checks-print-viewer: ; @echo $$(VIEWER_EXE)' checks-print-viewer)
+endif
+POWER_THREADS       ?= 1
+POWER_CORNERS        = TT SS
+POWER_PARTITION_RUN ?= $(CHECKS_ROOT)/build/signoff/stash_partition.full
+POWER_TOP_RUN       ?= $(CHECKS_ROOT)/build/signoff/stash_bridge.full
+POWER_BUILD         ?= $(CHECKS_BUILD)/power
+POWER_KIT           ?= $(CHECKS_ROOT)/build/kit
+POWER_VIEWS         ?= $(PARTITION_OUT)
+POWER_LIMITS        ?= $(CHECKS_ROOT)/signoff/stash_partition.limits.toml
+
+# Kit cells of one corner, each from the run's own Liberty copy where it has one
+# 1 run folder, 2 corner
+power_cells = $(foreach file,$(foreach vt,RVT LVT SLVT, \
+                $(KIT_NLDM)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+                $(KIT_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+                $(KIT_NLDM)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+                $(KIT_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+                $(KIT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz), \
+                $(firstword $(wildcard $(1)/liberty$(file)) $(file)))
+
+# TT takes the macro views of the workload's power run, SS the register files'
+# typical views and the partition's SS view
+# 1 run folder, 2 corner, 3 level
+power_libs = $(call power_cells,$(1),$(2)) \
+             $(if $(filter TT,$(2)),$(wildcard $(1)/power/macro*.lib), \
+               $(POWER_KIT)/fakeregfile_64x64.lib $(POWER_KIT)/fakeregfile_32x46.lib \
+               $(if $(filter stash_bridge,$(3)),$(POWER_VIEWS)/stash_partition_$(2).lib))
+
+# 1 level, 2 run folder, 3 corner
+define power_session
+POWER_LIBS="$(call power_libs,$(2),$(3),$(1))" POWER_ODB=$(2)/layout/final.odb \
+	  POWER_SPEF=$(2)/parasitics/$(3).spef POWER_PORTS=$(2)/power/ports.sdc POWER_ACTIVITY=$(2)/activity/activity.tcl \
+	  POWER_CORNER=$(3) POWER_TABLE=$(POWER_BUILD)/$(1)_$(3).tsv \
+	  timeout $(CHECK_TIMEOUT) $(POWER_EXE) -no_init -threads $(POWER_THREADS) -exit \
+	  $(CHECKS_ROOT)/flow/scripts/power_breakdown.tcl > $(POWER_BUILD)/$(1)_$(3).log 2>&1 & \
+	jobs="$$jobs $$!:$(1)_$(3)";
+endef
+
+# Four sessions of POWER_THREADS each run side by side, then the tables are read
+.PHONY: power-breakdown
+power-breakdown: $(CHECKS_ROOT)/flow/scripts/power_breakdown.tcl
+	mkdir -p $(POWER_BUILD)
+	@start=$$(date +%s); jobs=; failed=0; \
+	$(foreach corner,$(POWER_CORNERS),$(call power_session,stash_partition,$(POWER_PARTITION_RUN),$(corner)) \
+	  $(call power_session,stash_bridge,$(POWER_TOP_RUN),$(corner))) \
+	for job in $$jobs; do \
+	  wait $${job%%:*}; status=$$?; \
+	  if [ $$status -ne 0 ]; then failed=1; echo "$${job#*:}: POWER FAIL: exit $$status ($(POWER_BUILD)/$${job#*:}.log)"; \
+	    grep -E '^(Error|\[ERROR)' $(POWER_BUILD)/$${job#*:}.log | head -5; fi; \
+	done; \
+	echo "power sessions: $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+	python3 $(CHECKS_ROOT)/flow/scripts/power_breakdown.py --tables $(POWER_BUILD) \
+	  --partition-run $(POWER_PARTITION_RUN) --top-run $(POWER_TOP_RUN) --limits $(POWER_LIMITS) \
+	  --register-files $(POWER_KIT)/fakeregfile_64x64.lib $(POWER_KIT)/fakeregfile_32x46.lib \
+	  > $(POWER_BUILD)/power_breakdown.txt.part
+	mv $(POWER_BUILD)/power_breakdown.txt.part $(POWER_BUILD)/power_breakdown.txt
+	cat $(POWER_BUILD)/power_breakdown.txt
