@@ -65,6 +65,82 @@ the view generator would otherwise count it into every arc. The specification
 sets no transition or fanout limit of its own, so the Liberty limits apply and
 the files add none.
 
+2.1 Hold cells
+--------------
+
+A hold fix adds delay at FF and spends setup at SS. The kit's cells below
+were read at 1 fF with a 10 ps input slew. A higher threshold voltage gives
+more delay a cell for far less leakage, and the delay cells give two to
+three times a buffer's delay at FF. A lower threshold voltage keeps the
+ratio of SS to FF delay lower, so each picosecond of hold costs less setup.
+
+===================  ========  ========  =====  ================  =========
+Cell                 FF (ps)   SS (ps)   SS/FF  Leakage SS (nW)   Area (um2)
+===================  ========  ========  =====  ================  =========
+BUFx2 SLVT           9.6       16.9      1.76   41.0              0.073
+BUFx2 LVT            10.7      20.2      1.89   6.45              0.073
+BUFx2 RVT            12.6      25.8      2.05   0.94              0.073
+HB1xp67 RVT          14.8      32.0      2.16   0.35              0.058
+HB2xp67 RVT          22.0      46.4      2.11   0.28              0.073
+HB4xp67 RVT          38.6      79.9      2.07   0.26              0.102
+===================  ========  ========  =====  ================  =========
+
+The rule follows from the table. Each picosecond of hold at FF costs 2.05 ps
+of setup at SS in RVT and 1.76 ps in SLVT, for 44 times the leakage, so a
+hold fix takes RVT wherever its path has setup to spare at SS beyond the
+setup margin of its stage. LVT and SLVT are taken only where setup refuses
+RVT, which the budgeted inputs of the partitions are the usual case of. The
+last stage tries RVT first for each delay cell that it adds. Where it makes
+a hold buffer smaller, to save an input's setup or budget, it takes the
+least delay that keeps flat hold, which may be LVT or SLVT, and the
+recovery of section 2.2 then raises the threshold voltage wherever setup
+allows. The partition's repair took RVT buffers for 1,775 of its 1,777 hold
+cells in release 1.2.1, and two SLVT ones.
+
+The delay cells stay barred, as the platform sets them. Their edges are
+slow, so a chain of hold buffers rebuilt from them lost about 50 ps of setup
+at SS against the table's estimate (run t35). Given to the hold repair, they
+replaced buffers one for one, and the last stage could take few of them off
+again, so that 1,018 stayed on the slice outputs and pushed them past their
+budget (run t36).
+
+2.2 Threshold voltage recovery
+------------------------------
+
+After the last layout stage of each level, every data cell moves to RVT,
+else LVT, where each path through it keeps a setup guard at SS. Registers,
+latches, clock gates and every cell on a clock path keep their masters,
+since their delays set clock arrivals. Cells are taken one at a time on
+incremental timing, from the most slack down, so that cells on one path
+share its slack. Hold slack grows on every path through a slowed cell.
+The masters differ in threshold voltage alone, so no wire changes.
+
+================================  =====  ====  ===================================================
+Reading                           Setup  Hold  Constraints and extraction
+================================  =====  ====  ===================================================
+partition                         20     10    layout constraints (every mode), flow's, SS and FF
+top, flat                         25     30    func, then mbist, flat at SS, sign-off's
+top, partition budgets            3            below each budget of section 5, flat at SS
+top, views                        20     15    func and mbist at SS, func and shift at FF, sign-off's
+================================  =====  ====  ===================================================
+
+The table gives the guards in ps. A cell keeps its master where a path
+through it would fall under the setup guard, and so does every cell with a
+pin on a net of a path that lies within either guard, since a new master's
+pin load also moves the path that passes its driver. The guards lie above
+the worst slacks of release 1.2.1 (partition +5.3 ps, top +17.7 ps, flat
++16.4 ps at sign-off), so no path near the worst is touched. The flow's
+extraction read the partition's worst setup at 5.8 ps where sign-off read
+5.3 ps.
+
+The top's swaps are chosen flat, so that a cell on a boundary path is
+judged on both levels together, and then checked on the views, because the
+views take the port reference register that sign-off takes. In the
+partition, the cells on a path from an input port or to an output port keep
+their masters, and so does every load on the nets of a path to an output
+port. Its timing views then keep every arc, and only the clock's minimum
+period moves (run p19).
+
 3 Exceptions
 ============
 

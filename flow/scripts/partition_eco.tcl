@@ -181,5 +181,54 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+
+# On the routed wires, with the layout constraints, which leave the test
+# inputs free and so time every mode at the functional period. Cells on a
+# path from an input port or to an output port keep their masters, so the
+# partition's timing views stay as they are.
+source [file join [file dirname [info script]] vt_recover.tcl]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+set boundary [dict create]
+foreach cell_name [vt_cone [get_nets -quiet -of_objects [all_inputs -no_clocks]] out] {
+  dict set boundary $cell_name 1
+}
+set outputs [vt_cone [get_nets -quiet -of_objects [all_outputs]] in]
+foreach cell_name $outputs {
+  dict set boundary $cell_name 1
+}
+
+# On the paths to the outputs, every load of a net that such a path takes
+# keeps its master too, since a new master's pin load moved the views by up
+# to 0.3 ps (run p19)
+foreach cell_name $outputs {
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $cell_name]]] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      dict set boundary [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+}
+set inside {}
+foreach inst [get_cells *] {
+  if {![dict exists $boundary [get_full_name $inst]]} {
+    lappend inside $inst
+  }
+}
+puts "VT: [dict size $boundary] cells on port paths kept"
+set slew_before [sta::max_slew_violation_count]
+set cap_before  [sta::max_capacitance_violation_count]
+set swaps [vt_recover [vt_candidates $inside] $::env(VT_SETUP_GUARD)]
+set swaps [vt_limits $swaps $slew_before $cap_before]
+set swaps [vt_protect $swaps $::env(VT_SETUP_GUARD) $::env(VT_HOLD_GUARD)]
+vt_summary partition $swaps
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -13,6 +13,10 @@ set to         $::env(RESULTS_DIR)/$::env(ECO_TO)
 set ring_mux   u_clock_mux_ring.u_select
 set delay_cell BUFx2_ASAP7_75t_SL
 
+# The last stage's hold fixes take RVT, and a lower threshold voltage only
+# where setup refuses it (Constraints, section 2)
+set hold_fix_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
 # A round on sign-off's extraction reads its SPEF of each corner instead
 proc read_parasitics {file} {
   foreach corner $::env(CORNERS) {
@@ -505,7 +509,7 @@ proc output_hold_chain {block port} {
     }
     set inst [$driver getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+    if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
       break
     }
     if {[string match hold* [$inst getName]]} {
@@ -826,7 +830,7 @@ proc flat_input_branch {block port buffer need} {
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $load -location [list [microns $x] [microns $y]] \
+    insert_buffer -buffer_cell [lindex $::hold_fix_cells 0] -load_pins $load -location [list [microns $x] [microns $y]] \
       -buffer_name flat_hold -net_name flat_hold_net
     set setup [get_property [get_ports $port] slack_max]
     if {$setup ne "" && $setup < $::env(ECO_FLAT_INPUT_SETUP)} {
@@ -845,12 +849,12 @@ proc flat_input_branch {block port buffer need} {
 }
 
 # Delay cells behind the input buffer of each input that misses flat hold,
-# the least that reaches the margin while setup on the views keeps
-# ECO_FLAT_INPUT_SETUP.
+# the highest threshold voltage that reaches the margin while setup on the
+# views keeps ECO_FLAT_INPUT_SETUP, else the one that gains most.
 # The new nets carry no extracted wire here, and sign-off read 5.4 ps less
 # setup than this session on one such path (run t24).
 proc flat_inputs {block hold margin} {
-  set cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set cells $::hold_fix_cells
   set added 0
   foreach port [lsort [dict keys $hold]] {
     set need [expr {$margin - [dict get $hold $port]}]
@@ -889,16 +893,21 @@ proc flat_inputs {block hold margin} {
       }
     }
     set kept ""
+    set best -1e30
     foreach cell $cells {
       replace_cell $inst $cell
       set gain  [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
       set setup [get_property [get_ports $port] slack_max]
       if {$setup ne "" && $setup < $::env(ECO_FLAT_INPUT_SETUP)} {
+        continue
+      }
+      if {$gain >= $need} {
+        set kept $cell
         break
       }
-      set kept $cell
-      if {$gain >= $need} {
-        break
+      if {$gain > $best} {
+        set best $gain
+        set kept $cell
       }
     }
     if {$kept eq ""} {
@@ -919,14 +928,14 @@ proc flat_inputs {block hold margin} {
 }
 
 # Delay cells ahead of the output buffer of each output that misses flat
-# hold, the least that reaches the margin while setup keeps 10 ps on the
-# views and the margin flat. Flat timing takes a partition register as the
+# hold, the highest threshold voltage that reaches the margin while setup
+# keeps 10 ps on the views and the margin flat, else the one that gains most. Flat timing takes a partition register as the
 # ports' reference, which at FF arrives 13 to 14 ps after the top register
 # that the views take and shares only the clock multiplexer with the top's
 # register tree. scan_out[0] and scan_out[7] kept 40.6 and 11.3 ps of hold
 # on the views and missed by 2.0 and 2.1 ps flat (run r02).
 proc flat_output_hold {block hold setup margin} {
-  set cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+  set cells $::hold_fix_cells
   set added 0
   foreach port [lsort [dict keys $hold]] {
     set need [expr {$margin - [dict get $hold $port]}]
@@ -954,6 +963,7 @@ proc flat_output_hold {block hold setup margin} {
       -location [list [microns $x] [microns $y]] -buffer_name flat_hold -net_name flat_hold_net
     set inst [get_cells [[[net_driver [[$buffer findITerm A] getNet]] getInst] getName]]
     set kept ""
+    set best -1e30
     foreach cell $cells {
       replace_cell $inst $cell
       set gain  [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
@@ -961,12 +971,16 @@ proc flat_output_hold {block hold setup margin} {
       if {$views ne "" && abs($views) < 1e6} {
         if {$views < 10.0 || ([dict exists $setup $port] &&
                               [dict get $setup $port] - ($before_setup - $views) < $margin)} {
-          break
+          continue
         }
       }
-      set kept $cell
       if {$gain >= $need} {
+        set kept $cell
         break
+      }
+      if {$gain > $best} {
+        set best $gain
+        set kept $cell
       }
     }
     if {$kept eq ""} {
@@ -987,12 +1001,85 @@ proc flat_output_hold {block hold setup margin} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+
+# The swaps that the flat session chose (top_vt.tcl) are made here on the
+# views and sign-off's extraction, one mode at a time, and taken back where
+# a cell's setup on the views falls under the guard: the views take the
+# port reference register that sign-off takes, which the flat session does
+# not. Only the first step makes swaps; the later ones, the fast corner's
+# among them, only take swaps back.
+source [file join [file dirname [info script]] vt_recover.tcl]
+
+proc apply_vt_swaps {file guard} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set swaps {}
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "apply_vt_swaps: unparsed line in $file: $line"
+    }
+    lappend swaps $line
+  }
+  close $stream
+  set first $::env(ECO_VT_FIRST)
+  set made 0
+  set kept 0
+  foreach swap $swaps {
+    lassign $swap name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "apply_vt_swaps: no instance $name"
+    }
+    if {[$inst isDoNotTouch]} {
+      incr kept
+      continue
+    }
+    if {$first && [[$inst getMaster] getName] eq $from} {
+      $inst swapMaster [$db findMaster $to]
+      incr made
+    }
+  }
+  set undone 0
+  foreach swap $swaps {
+    lassign $swap name from to
+    set inst [$block findInst $name]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ne $to} {
+      continue
+    }
+    if {[vt_slack [get_cells $name]] < $guard} {
+      $inst swapMaster [$db findMaster $from]
+      incr undone
+    }
+  }
+  puts "VT: $made of [llength $swaps] swaps made, $kept left on cells held untouched,\
+    $undone taken back on the views"
+  set current {}
+  foreach swap $swaps {
+    lassign $swap name from to
+    if {[[[$block findInst $name] getMaster] getName] eq $to} {
+      lappend current $swap
+    }
+  }
+  vt_protect $current $guard $::env(ECO_VT_HOLD_GUARD)
+}
+
+# ----------------------------------------------------------------------------
 # Step
 # ----------------------------------------------------------------------------
 
-remove_fillers
-set places [cell_places]
-global_route -start_incremental
+# A threshold voltage swap keeps every footprint and wire
+set wired [string match *:vt $step]
+if {!$wired} {
+  remove_fillers
+  set places [cell_places]
+  global_route -start_incremental
+}
 
 switch -glob $step {
   trim {
@@ -1018,6 +1105,9 @@ switch -glob $step {
   }
   *:inputs {
     faster_inputs $setup_margin
+  }
+  *:vt {
+    apply_vt_swaps $::env(ECO_VT_SWAPS) $::env(ECO_VT_SETUP_GUARD)
   }
   *:ring {
     delay_ring_inputs $::env(ECO_HOLD_MARGIN)
@@ -1055,7 +1145,7 @@ if {$step in {trim clock}} {
   mark_clock_nets $block [[[$block findInst $::env(CLOCK_GROUPS_ROOT)] findITerm Y] getNet]
 }
 
-if {$step ne "fill"} {
+if {$step ne "fill" && !$wired} {
   detailed_placement
   reroute $places [expr {[info exists removed_nets] ? $removed_nets : {}}]
 }

@@ -156,3 +156,13 @@ export ECO_FLAT_INPUT_SETUP          = 10
 # layout (391.1 ps, run r03)
 export ECO_FLAT_INPUT_BUDGETS = slice_credit_* 390 scan_in* 460
 export ECO_FLAT_BUDGET_MARGIN = 3
+
+# Threshold voltage recovery (Constraints, section 2.2), ps: the setup that
+# a cell keeps flat, the margin below each partition budget and the setup
+# that it keeps on the views with sign-off's extraction. Paths within the
+# setup guard or the hold guard keep the masters of every cell on their nets.
+export VT_SETUP_GUARD     = 25
+export VT_HOLD_GUARD      = 30
+export VT_BUDGET_MARGIN   = 3
+export ECO_VT_SETUP_GUARD = 20
+export ECO_VT_HOLD_GUARD  = 15

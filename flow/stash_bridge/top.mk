@@ -152,7 +152,7 @@ flat_libs      = $(foreach vt,RVT LVT SLVT, \
                    $(FLAT_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
                  $(PROJECT_ROOT)/build/kit/fakeregfile_64x64.lib $(PROJECT_ROOT)/build/kit/fakeregfile_32x46.lib
 
-.PHONY: top-flat flat-partition flat-eco flat-ports port-session model-error-test
+.PHONY: top-flat flat-partition flat-eco top-vt flat-ports port-session model-error-test
 # FLAT_AFTER=0 leaves out the measurement after the repair, which changes no
 # layout; CI does so, since its sign-off stages read the routed top again
 FLAT_AFTER ?= 1
@@ -160,6 +160,7 @@ top-flat:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-partition
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=before
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-eco
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-vt
 ifeq ($(FLAT_AFTER),1)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-ports FLAT_ROUND=after
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-arrivals \
@@ -184,6 +185,49 @@ flat-eco:
 	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(FLAT_SIGNOFF)/stash_bridge.flat/parasitics \
 	    ECO_FLAT_DIR=$(FLAT_DIR)/before ECO_STEP=$$step ECO_FROM=$$from ECO_TO=$$to > /dev/null || exit 1; \
 	  grep -E '^(Before|After|Flat: [0-9]|worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
+	  from=$$to; \
+	done
+	$(FLOW) do-6_report do-gds
+	$(HAND_OFF)
+
+# ----------------------------------------------------------------------------
+# Threshold voltage recovery
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction of the repaired top; the swaps chosen flat in the
+# functional mode and checked in the BIST mode (top_vt.tcl); then made on
+# the routed top from the flat stage's step before its fill, and checked
+# on the views and sign-off's extraction at SS in both modes and at FF in
+# the functional and shift modes (top_eco.tcl, step vt). A swap keeps every wire, so the extraction stays valid. Run before
+# the repair against flat timing, the stage found the slice outputs past
+# their budgets and their hold buffers not yet taken off, and swapped a
+# third fewer cells (run t37).
+VT_DIR     = $(FLAT_DIR)/vt
+VT_SIGNOFF = $(FLAT_SIGNOFF)/stash_bridge.vt
+VT_STEPS  ?= func:vt@slow mbist:vt@slow func:vt@fast shift:vt@fast fill
+top-vt:
+	cd $(PROJECT_ROOT) && signoff run signoff/stash_bridge.toml -j $(NUM_CORES) --only parasitics \
+	  --out $(VT_SIGNOFF) > /dev/null
+	mkdir -p $(VT_DIR)
+	input=; for mode in func mbist; do \
+	  VT_MODE=$$mode VT_LIBS="$(call flat_libs,SS)" VT_TOP_NETLIST=$(OUT)/final.v \
+	  VT_PARTITION_NETLIST=$(PARTITION_OUT)/final.v VT_TOP_SPEF=$(VT_SIGNOFF)/parasitics/SS.spef \
+	  VT_PARTITION_SPEF=$(FLAT_SIGNOFF)/stash_partition.flat/parasitics/SS.spef \
+	  VT_SDC_DIR=$(PROJECT_ROOT)/constraints VT_OUT=$(VT_DIR)/swaps_$$mode.txt env $$input \
+	    $(OPENROAD_EXE) -threads 4 -exit $(PROJECT_ROOT)/flow/scripts/top_vt.tcl > $(VT_DIR)/vt_$$mode.log 2>&1 || \
+	    { tail -20 $(VT_DIR)/vt_$$mode.log; exit 1; }; \
+	  grep '^VT' $(VT_DIR)/vt_$$mode.log; \
+	  input=VT_SWAPS_IN=$(VT_DIR)/swaps_$$mode.txt; \
+	done
+	last=$$(echo $(FLAT_STEPS) | awk '{print NF - 1 "_" $$(NF - 1)}' | cut -d: -f1); \
+	from=5_6_flat_$$last; test -f $(RESULTS)/$$from.odb || { echo "top-vt: no $$from.odb"; exit 1; }; \
+	index=0; for step in $(VT_STEPS); do \
+	  index=$$((index + 1)); to=5_7_vt_$${index}_$${step%%:*}; corner=$${step#*@}; \
+	  $(FLOW) run RUN_SCRIPT=$(ECO_TCL) RUN_LOG_NAME_STEM=$$to ECO_SPEF_DIR=$(VT_SIGNOFF)/parasitics \
+	    ECO_VT_SWAPS=$(VT_DIR)/swaps_mbist.txt ECO_VT_FIRST=$$([ $$index = 1 ] && echo 1 || echo 0) \
+	    ECO_STEP=$${step%@*} ECO_FROM=$$from ECO_TO=$$to \
+	    $$([ "$$corner" != "$$step" ] && echo CORNERS=$$corner) > /dev/null || exit 1; \
+	  grep -E '^(Before|After|VT: |worst slack|tns max)' $(LEVEL_BUILD)/logs/asap7/$(LEVEL)/base/$$to.log; \
 	  from=$$to; \
 	done
 	$(FLOW) do-6_report do-gds

@@ -108,4 +108,10 @@ export MAX_ROUTING_LAYER   = M6
 # ----------------------------------------------------------------------------
 
 export ECO_TCL             = $(PROJECT_ROOT)/flow/scripts/partition_eco.tcl
+
+# Setup slack that a cell keeps where the last stage raises its threshold
+# voltage, and the hold slack within which a path keeps the masters of every
+# cell on its nets, ps (Constraints, section 2.2)
+export VT_SETUP_GUARD      = 20
+export VT_HOLD_GUARD       = 10
 export ABSTRACT_TCL        = $(PROJECT_ROOT)/flow/scripts/partition_views.tcl
