@@ -264,9 +264,34 @@ bumps to partition pins  2.0%   1.37%, worse rail     r04
 inside a partition       0.5%   0.33%, worse rail     r04
 =======================  =====  ====================  ===
 
-Sign-off reported 402.03 mW for the bridge and 46.72 mW for one partition
-(release run r04). Each register file counts with an estimate of 1.2 mW
-(64x64) or 0.5 mW (32x46), because its view has no corner but typical.
+Sign-off reported 401.40 mW for the bridge and 46.70 mW for one partition
+at TT under the workload (release run r05). Each register file counts with
+an estimate of 1.2 mW (64x64) or 0.5 mW (32x46), because its view has no
+corner but typical and states no power or leakage. The table below splits
+these figures by the role of each cell, from the sign-off command's own
+per-instance power (runs/r05_power.txt). The registers' clock pins count
+with the internal power that the registers draw with every other pin still.
+
+==============================  ==============  ==================
+Role, TT                        Partition (mW)  Top's own (mW)
+==============================  ==============  ==================
+clock tree cells                5.428           3.603
+clock gates                     0.018           0.304
+register clock pins             13.208          5.371
+registers, other pins           0.504           2.910
+logic                           2.020           1.161
+hold cells                      0.596           1.081
+repeaters and port buffers      3.662           13.307
+standard-cell leakage           0.041           0.046
+register files (estimate)       21.224          \-
+eight partitions                \-              373.613
+total (sign-off figure)         46.702          401.395
+==============================  ==============  ==================
+
+The standard-cell leakage at SS (0.63 V, 100 C) is 296.2 uW a partition and
+333.7 uW for the top's own cells, 2,703 uW for the bridge. 281 of the
+partition's 7,856 register clock pins are behind a clock gate, open in 2.05%
+of the workload's cycles, and 746 of the top's 3,696, open in 45.2%.
 
 8 M6 tracks reserved for the top
 ================================

@@ -85,3 +85,10 @@ t34,2026-12-23,27572bb,stash_bridge,flat stage,16.4,0.0,6.7,0,0,,,"r03 layouts f
 r04,2026-12-23,33186fb,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits, 68.4 min, make exit 0: SIGNOFF PASS at both levels (partition 28 checks, top 29, lock included), top setup +17.7 ps, hold +6.9 ps; scan shift, four-state, MBIST simulations and mutant proofs pass; flat timing PASS in all six readings, credit inputs 386.4 ps against 390 (one input buffer RVT -> LVT by the last stage); make handoff passes (11 min 19 s); figures otherwise equal to r03"
 ci05,2026-12-23,33186fb,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r04 and make handoff: pass in 1,600 s (26.7 min), mutant proofs included"
 ci06,2026-12-23,47ef0ba,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle: pass in 1,891 s (31.5 min), over the 30-minute aim; same build inputs as ci05 (26.7 min), the difference not traced"
+t35,2026-12-23,uncommitted,stash_bridge,ECO step,-48.2,-21755.3,8.5,0,,,,"r04 top after its fifth ECO step: 4,218 hold buffers in 1,533 chains rebuilt as 1,917 RVT delay cells by table estimates; setup lost 45 to 53 ps a chain (slow edges of the delay cells); step dropped"
+t36,2026-12-23,uncommitted,stash_bridge,flat stage,,,,0,,,,"RVT delay cells freed for the top's hold repair: link inputs 1,743 -> 1,319 hold buffers before the last stage, but the last stage took few off (1,018 stayed on the slice outputs, 4,201 in all) and the slice outputs came to 422.1 ps against 390; dropped"
+t37,2026-12-23,uncommitted,stash_bridge,flat stage,15.0,0.0,5.5,0,,,,"release 1.1 rebuilt to compare link-input hold: no CRPR credit in either release (timer gives none to a reference-pin input delay); requirement +7.3 ps an input and smaller buffers; removals before shrinks in the last stage: 3,148 -> 3,018 hold buffers but flat shift hold 5.5 ps and sign-off setup +15.0 ps; not taken"
+p19,2026-12-23,e27ebc6,stash_partition,ECO stage,5.3,0.0,1.2,0,0,,,"threshold voltage recovery on the routed partition: 2,107 cells raised (1,513 L->R, 442 SL->R, 152 SL->L), port paths and the loads on their output-side nets kept; views keep every arc; sign-off slack +5.279/+1.157 ps as r04; SLVT 10.1% -> 8.6%"
+t38,2026-12-23,e27ebc6,stash_bridge,VT stage,16.4,0.0,6.7,0,0,,,"threshold voltage recovery of the top chosen flat with the partition budgets 3 ps short and checked on the views at SS and FF; first version moved the clock multiplexer's output slew (sign-off +17.578 ps), cells beside clock paths then kept; 12,363 swaps in r05; SLVT 28.0% -> 9.1%"
+r05,2026-12-23,e27ebc6,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 85 min, make exit 0: SIGNOFF PASS at both levels (28 and 29 checks), slacks equal to r04, flat timing PASS in six readings, power breakdown PASS (46.70 and 401.40 mW), leakage at SS 100 C: partition 296.2 uW (-10.1%), top's own 333.7 uW (-66.0%); make handoff passes"
+ci07,2026-12-23,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r05 and make handoff: pass in 2,138 s (35.6 min), over the 30-minute aim; top-route 1,371 s on the critical path"

@@ -12,7 +12,7 @@ stash_bridge,exceptions,16
 stash_bridge,hold_slack_ns,0.006864
 stash_bridge,max_delays_ns,0.6667
 stash_bridge,period_ns,0.6667
-stash_bridge,power_mw,402.031
+stash_bridge,power_mw,401.395
 stash_bridge,setup_slack_ns,0.017654
 stash_bridge,synth_cells,9110
 stash_bridge,timed_endpoints,66974
@@ -29,7 +29,7 @@ stash_partition,excepted_endpoints,0
 stash_partition,exceptions,8
 stash_partition,hold_slack_ns,0.001157
 stash_partition,period_ns,0.6667
-stash_partition,power_mw,46.7205
+stash_partition,power_mw,46.7016
 stash_partition,setup_slack_ns,0.005279
 stash_partition,synth_cells,29940
 stash_partition,timed_endpoints,63522

@@ -18,17 +18,27 @@ top).
 
 ## Status
 
-Release 1.2.1 is built by `make -j2 signoff` from a clean checkout of commit
-33186fb beside the locked limits (run r04), and the sign-off command gives
-**SIGNOFF PASS at both levels** in it: the partition with 28 checks and the
-top, with eight copies of that partition, with 29, the lock check included.
-Every one of the project's own scripts passes in the same run: the scan
-shift, four-state and MBIST simulations of the routed netlists, the mutant
-equivalence proofs, and **flat timing across both levels**, which meets
-every setup and hold path, every partition port budget and every clock
-arrival group in the func, shift and mbist modes at SS and FF. `make
-handoff` passes in the same checkout. The design is signed off at release
-1.2.1; `signoff/pending` is empty.
+Release 1.3 is built by `make -j2 signoff` from a clean checkout of commit
+e27ebc6 beside the locked limits and bench (run r05), and the sign-off
+command gives **SIGNOFF PASS at both levels** in it: the partition with 28
+checks and the top, with eight copies of that partition, with 29, the lock
+check included. Every one of the project's own scripts passes in the same
+run: the scan shift, four-state and MBIST simulations of the routed
+netlists, the mutant equivalence proofs, the power breakdown and **flat
+timing across both levels**, which meets every setup and hold path, every
+partition port budget and every clock arrival group in the func, shift and
+mbist modes at SS and FF. `make handoff` passes in the same checkout. Every
+slack of release 1.2.1 is kept to the digit.
+
+Release 1.3 adds a threshold voltage recovery at the end of each level's
+layout (Constraints, section 2.2): data cells move to RVT, else LVT, where
+every path keeps a setup guard at SS, the top's chosen on flat timing of
+both levels with every partition budget 3 ps short. The standard-cell
+leakage at SS 100 C fell by 66% at the top's own cells and by 10% in the
+partition, and the SLVT share from 28.0% to 9.1% at the top. Hold fixes
+of the last stage try RVT first (Constraints, section 2.1). A power
+breakdown by role, threshold voltage and clock gate is made from each
+sign-off run (runs/r05_power.txt, Integration notes, section 7).
 
 Release 1.2.1 changes only the top's last layout stage against release 1.2:
 the stage measures, flat at SS, the part outside the partition of every top
@@ -77,6 +87,26 @@ same inputs, and why the second was slower was not traced.
 
 Open and known limits (details in `runs/`):
 
+- hold buffers at the top: 3,148 against the release 1.3 target of 2,000.
+  The link inputs need 62.7 ps of data delay at FF on average, since the
+  timer gives an input delay with a reference pin no reconvergence credit,
+  which matches how chip integration times them (run t37). Delay cells
+  rebuilt from chains lost about 50 ps of setup a chain (t35); given to the
+  repair they stayed on the slice outputs and broke their budgets (t36);
+  removals before shrinks in the last stage saved 130 buffers but cost flat
+  hold and sign-off setup (t37);
+- the partition's leakage fell by 10% only, since its port paths keep their
+  masters so that its timing views keep every arc (run p19); no cell was
+  made smaller at either level;
+- clock power: the partition's clock network takes 18.7 mW of its 25.5 mW
+  standard-cell power. The tracker's entry address registers (4,416 of
+  7,856) are written under an existing per-entry enable but are not behind
+  a clock gate, and could save up to about 7.7 mW a partition. That change
+  needs the synthesis or RTL to gate them and the locked bench, mutants and
+  coverage run again, and was not made;
+- CI's time: 35.6 minutes beside the release run (run ci07), over the aim of
+  30; its critical path is the top's layout (1,371 s), which now holds the
+  threshold voltage stage;
 - the sign-off command's DRC samples the top's windows, and its LVS traces
   metal and vias to the cells' pins and the partitions' abstracts, since
   ASAP7 has no LVS deck; the register files have typical timing views only,
@@ -84,18 +114,12 @@ Open and known limits (details in `runs/`):
 - the far slice's register files lead its registers by 16.2 ps at SS and
   12.4 ps at FF, below the about 20 ps estimated in Specification, section
   11; sign-off meets their hold and read setup (run c13);
-- the top's clock skew figure (50.0 ps, within limits) is set by the seven
-  lockup latches, which arrive after every top register (run r04); why the
-  tree gives them late leaves was not traced;
-- the link inputs carry 1,551 hold buffers (1,015 in release 1.1); the
-  sign-off reading gives their hold checks no reconvergence credit against
-  the port reference register (run r04), but the rise was not compared on
-  the release 1.1 layout;
+- the top's clock skew figure (50.0 ps, within limits) is set by the lockup
+  latches, which sign-off times on their falling edge; on the rising edge
+  they lie within the registers' spread (run c14);
 - the proof of the rtl/sp_head.sv line 93 mutant holds under dispatch's
   limit of 32 queued lines per slice, which a proof wrapper states and which
   is not itself proved;
-- CI's time: 26.7 minutes in run ci05 and 31.5 in run ci06 on the same
-  build inputs, against an aim of 30;
 - the removal-cost estimate of input hold buffers was off by up to 23 ps on
   one development layout (runs t32, t33), not traced; the release layouts
   meet flat hold.
@@ -104,7 +128,7 @@ RTL: the RTL was frozen at commit c65c21a. Two changes followed, each with a
 reason: commit 0ec8868 holds the row throttle's compare until the main reset
 reaches the row (a failing gate-level run), and commit 71ea2a7 gives each row
 a station of its own (the flat delay terms of run c12, reviewed as findings
-17 to 21 of the Design review). Releases 1.2 and 1.2.1 change no RTL.
+17 to 21 of the Design review). Releases 1.2, 1.2.1 and 1.3 change no RTL.
 
 ## Releases
 
@@ -114,23 +138,26 @@ a station of its own (the flat delay terms of run c12, reviewed as findings
 | 1.1 | 4a727e9 (its records tagged v1.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: hold -2.0 and -2.1 ps, bus_data 338.3 ps against 333, clock arrivals 14 ps apart | r02 |
 | 1.2 | d9156d8 (its records tagged v1.2) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails on one credit input's budget (391.1 ps against 390); all slacks and clock arrivals met | r03 |
 | 1.2.1 | 33186fb (its records tagged v1.2.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes: every slack, budget and clock arrival group in all modes at SS and FF | r04 |
+| 1.3 | e27ebc6 (its records tagged v1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes, slacks equal to release 1.2.1 | r05 |
 
 ## Targets and results
 
-The table compares the specification's targets with the release run r04,
+The table compares the specification's targets with the release run r05,
 made by `make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit 33186fb. Each other figure names its run; the runs are recorded in
+of commit e27ebc6. Where a figure is unchanged from run r04 it names r04. Each other figure names its run; the runs are recorded in
 `runs/` (runs.csv and one record a run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top +17.7 ps | r04 |
-| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +6.9 ps | r04 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup +16.4 ps, hold +6.7 ps (shift, FF) | r04 (flat timing) |
-| partition budgets outside, flat | within each group's budget | credit inputs 386.4/390 (391.1 in release 1.2), spine inputs 298.2/333, spine outputs 154.3/333, slice outputs 380.4/390, scan 299.5 and 297.7/460 | r04 (flat timing) |
+| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top +17.7 ps | r05 |
+| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +6.9 ps | r05 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup +16.4 ps, hold +6.7 ps (shift, FF) | r05 (flat timing) |
+| partition budgets outside, flat | within each group's budget | credit inputs 386.4/390 (391.1 in release 1.2), spine inputs 317.0/333 (298.2 in r04), spine outputs 154.3/333, slice outputs 380.4/390, scan 319.5 and 325.9/460 | r05 (flat timing) |
 | one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -3.9 to +3.6 ps (SS), -2.3 to +2.3 ps (FF); insertion 496.6 ps SS, 390.1 ps TT, 329.8 ps FF | r04 (flat timing) |
 | ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r04 |
-| SLVT share of cells | at most 35% | partition 10.1%, top 28.0% (18.3% in release 1.1; the hold buffers made smaller are SLVT first) | r04 (checks/vt_share.py) |
+| SLVT share of cells | at most 35%; release 1.3: top at most 18%, partition no higher than 10.1% | partition 8.6%, top 9.1% (10.1% and 28.0% in r04) | r05 (checks/vt_share.py) |
+| workload power at TT | release 1.3: no higher than r04 | partition 46.70 mW, top 401.40 mW (46.72 and 402.03 in r04) | r05 |
+| standard-cell leakage at SS 100 C | release 1.3: top 35% below r04, partition below r04 | top's own cells 333.7 uW (-66.0%, 981.0 in r04), partition 296.2 uW (-10.1%), top with its partitions 2,703 uW (-25.3%) | r05 (power breakdown) |
 | static drop, partition share | at most 0.5% | 0.33% | r04 |
 | static drop, top share | at most 2.0% | 1.37% | r04 |
 | ingress to slice port | at most 10 cycles | 9 | r04 (bench, latency run) |
@@ -145,8 +172,8 @@ of commit 33186fb. Each other figure names its run; the runs are recorded in
 | clock skew at the registers | sign-off limits | partition 30.1 ps, top 50.0 ps (port skew 28.4 ps) | r04 |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 by its own bench and 20 of 20, top 28 of 30 and 20 of 20; the three survivors proved equivalent | r04, e08 |
 | cells | about 300,000 and 160 macros | 335,112 placed (8 x 37,561 and 34,624 at the top), 160 macros | r04 |
-| hold buffers at the top | few | 3,148 (1,551 link inputs, 1,037 top logic, 363 occupancy, 76 credit, 121 others) | r04 (hold_cells.py) |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r04 |
+| hold buffers at the top | release 1.3: at most 2,000 | **missed**: 3,148 (1,551 link inputs, 1,037 top logic, 363 occupancy, 76 credit, 121 others) after three attempts | r05 (hold_cells.py), t35 to t37 |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r05 |
 
 ## Repository
 
