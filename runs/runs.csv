@@ -92,3 +92,4 @@ p19,2026-12-23,e27ebc6,stash_partition,ECO stage,5.3,0.0,1.2,0,0,,,"threshold vo
 t38,2026-12-23,e27ebc6,stash_bridge,VT stage,16.4,0.0,6.7,0,0,,,"threshold voltage recovery of the top chosen flat with the partition budgets 3 ps short and checked on the views at SS and FF; first version moved the clock multiplexer's output slew (sign-off +17.578 ps), cells beside clock paths then kept; 12,363 swaps in r05; SLVT 28.0% -> 9.1%"
 r05,2026-12-23,e27ebc6,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 85 min, make exit 0: SIGNOFF PASS at both levels (28 and 29 checks), slacks equal to r04, flat timing PASS in six readings, power breakdown PASS (46.70 and 401.40 mW), leakage at SS 100 C: partition 296.2 uW (-10.1%), top's own 333.7 uW (-66.0%); make handoff passes"
 ci07,2026-12-23,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r05 and make handoff: pass in 2,138 s (35.6 min), over the 30-minute aim; top-route 1,371 s on the critical path"
+ci08,2026-12-24,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle: pass in 1,694 s (28.2 min), within the 30-minute aim; against ci07 (beside the release run) the top layout took 1,038 s instead of 1,371, partition route 254 instead of 323, the partition routed sign-off 293 instead of 418, mutants 732 instead of 901"

@@ -104,9 +104,11 @@ Open and known limits (details in `runs/`):
   a clock gate, and could save up to about 7.7 mW a partition. That change
   needs the synthesis or RTL to gate them and the locked bench, mutants and
   coverage run again, and was not made;
-- CI's time: 35.6 minutes beside the release run (run ci07), over the aim of
-  30; its critical path is the top's layout (1,371 s), which now holds the
-  threshold voltage stage;
+- CI's time: 28.2 minutes with the machine otherwise idle (run ci08),
+  within the aim of 30, and 35.6 minutes beside the release run (run ci07).
+  By stage (.ci/stage compare), the difference lies in the top's layout
+  (1,038 against 1,371 s), the partition's routing and routed sign-off and
+  the mutants, all slowed by the release run's load;
 - the sign-off command's DRC samples the top's windows, and its LVS traces
   metal and vias to the cells' pins and the partitions' abstracts, since
   ASAP7 has no LVS deck; the register files have typical timing views only,
