@@ -9,7 +9,9 @@ to 16 from a second review of the settled design. Findings 17 to 21 came from
 a review of the change to one station a row and one clock arrival for both
 levels, made after release 1.0 from the flat delay terms of run c12. Findings 22 to 25
 came from a review of one clock distribution for both levels, made after
-release 1.1, in which every top register hangs on the partition trunk. The table gives each
+release 1.1, in which every top register hangs on the partition trunk. Findings 26 to 30
+are the failure cases of the clock gating of release 1.4 (Specification, section 5.1),
+each worked through the RTL and the netlist before layout. The table gives each
 failing case, its severity, the fix and the bench run or check that covers it.
 
 ===  ====================================  ========  ============================  ======================
@@ -110,6 +112,24 @@ No   Failing case                          Severity  Fix                        
      lead (far slice macro hold at FF,               rebuilt
      read data at SS, partition setup
      +5.3 ps).
+26   A clock gate stays closed through a   high      every gated bank either has   main_reset, ring_reset;
+     reset or a mode change, and a                   no reset or takes the reset   equivalence proof of
+     register keeps a stale value.                   into its gate enable; mode    the routed netlist
+                                                     pins enter no enable
+27   Scan shift with a gate's functional   high      SE of every gate on scan_en,  scan shift simulation
+     enable low stops part of a chain.               tied at the scan swap         (136 chains)
+28   At speed in MBIST the capture         high      capture enable includes the   mbist, both stuck-bit
+     register misses a BIST read, and a              BIST engine's read register,  runs
+     stuck bit passes.                               slice data its compare
+                                                     register
+29   An enable arrives late at a gate      medium    enables decoded from          sign-off slack (clock
+     whose clock arrives ahead of its                registers only; the clock     gating checks at SS
+     registers, and a cycle is lost or               gating check at SS with the   and FF), flat timing
+     glitches through.                               registers' setup margin
+30   A bank's enable is a cycle late or    high      entry address written one     same_line and
+     early against its data: an entry                edge after allocation, head   tracker_fill (both fail
+     allocated at one edge is compared               match on the issued-line      with the issued-line
+     with a stale address at the next.               register until then           match removed); mutants
 ===  ====================================  ========  ============================  ======================
 
 Two minor points were also raised. The 304 link pins and clk do not fit on the

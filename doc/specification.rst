@@ -105,8 +105,10 @@ register while the line's first beat is being written. The address queue is
 read only at rows written at an earlier edge, because a row read at the edge
 that writes it returns the old contents. When the head register loads, its
 match is formed against the tracker as it stands after that edge, including the
-entry allocated at the same edge. An allocation wins over a credit to the same
-entry in one cycle. These rules, and the quiet time's bound (Q must exceed the
+entry allocated at the same edge. An entry's address is written one edge after
+its allocation, from the output stage's register of the issued line, and until
+then the entry matches on that register (section 5.1). An allocation wins over
+a credit to the same entry in one cycle. These rules, and the quiet time's bound (Q must exceed the
 credit latency bound plus the credit register, counted from the line's last
 beat), come from the protocol models, which are described in the Protocol
 models document.
@@ -194,6 +196,67 @@ balanced to the same instant for shift mode.
 Because the shift constraints leave scan_en free, scan capture (test_mode 1,
 scan_en 0) is timed as well, including the capture paths between the two
 domains on scan_clk. The constraints are given in Constraints and port budgets.
+
+5.1 Clock gating
+----------------
+
+A register bank whose data holds in most cycles is clocked through a clock
+gate that opens only in the cycles that load it. The gate is the kit's
+latch-based ICGx2 (ENA, SE, GCLK). Synthesis infers the gates from the
+enables of the RTL, one gate for every 11 or 12 registers of an enable,
+which is as many as one ICGx2 drives without buffers. No tree is built below
+a gate; the placer puts each gate beside its registers, and the gates are
+sinks of the partition's clock tree like the registers. Every enable of a
+gated bank is decoded from registers, so that it settles early in the cycle
+against the gate's clock, which arrives ahead of the registers' by the
+gate's own delay. Enables that depend on the issue decision are left on
+their multiplexers because they arrive late. The slice's macro clock gate
+(section 5) is instantiated and is not counted here.
+
+The gated banks of the partition are listed below. The open share is the
+share of workload cycles in which the bank's data changes, from the
+simulation of the workload run at the RTL.
+
+===================================  =========  ===============================  ==========
+Bank                                 Registers  Enable                           Open share
+===================================  =========  ===============================  ==========
+tracker entry addresses (24 x 46     4,416      issued-line valid and its tag    0.06%
+bits a slice)                                   equal to the entry
+capture register (256 bits a         1,024      read_valid_q, or the BIST        2.66%
+slice)                                          engine's read register
+slice data register (256 bits a      1,024      capture_valid_q, or the BIST     2.66%
+slice)                                          engine's compare register
+slice address, way mask, tag and     272        first beat in the capture        1.33%
+alloc                                           register
+quiet time counter                   9          counter not zero                 4.87%
+===================================  =========  ===============================  ==========
+
+The entry addresses are written one edge after the allocation, from the
+output stage's registers of the issued line (line_tag_q, line_address_q),
+because the allocation itself depends on the issue decision. No issue can
+take place at that edge, since every issue is followed by the read of its
+second beat. The head match compares a waiting entry with the issued-line
+register instead of its own. The capture register loads only after an edge
+that reads the data queue, since the macro output holds between reads; a
+BIST read is followed by the engine's read register in the same way. The
+slice data register loads at the edge after each capture.
+
+Each gate behaves as follows in the other modes.
+
+- Reset: the gated banks hold no reset, except the slice port's alloc, way
+  mask and tag, whose gate enable includes the partition reset, so that a
+  reset always loads them.
+- Scan shift: SE of every gate is tied to scan_en, so shift clocks every
+  scan register whatever the functional enables hold. In capture (scan_en
+  low) the gates follow their functional enables.
+- MBIST: issue is frozen, so the entry addresses keep their values. The
+  capture and slice data registers load after each BIST read as described
+  above, and the engine compares the capture register as before.
+
+An enable meets the gate's clock gating check at SS with the same setup
+margin as a register input. A read cut short by a reset leaves its data out
+of the capture register, which then holds the previous line's data. No
+valid output carries it, because the slice port's valid is reset.
 
 6 Resets
 ========

@@ -21,6 +21,8 @@ module sp_bist_engine
   output logic                                   test_line_read,
   output logic                                   test_line_write,
   output logic                                   test_line_captured,
+  output logic                                   test_data_landed,
+  output logic                                   test_data_captured,
   output logic [5:0]                             test_row,
   output logic                                   test_value,
 
@@ -99,6 +101,7 @@ module sp_bist_engine
   end
 
   assign test_line_captured = read_line_q;
+  assign test_data_landed   = read_data_q;
 
   // Capture edge
   always_ff @(posedge clk) begin
@@ -116,6 +119,8 @@ module sp_bist_engine
   always_ff @(posedge clk) begin
     compare_value_q <= read_value_q;
   end
+
+  assign test_data_captured = compare_data_q;
 
   // Compare
   always_comb begin

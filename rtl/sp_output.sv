@@ -18,6 +18,12 @@ module sp_output
   input  logic                    throttle,
   input  logic [SB_WAY_BITS-1:0]  way_mask,
 
+  input  logic                    test_read,
+  input  logic                    test_captured,
+
+  output logic                    issued_valid,
+  output logic [SB_TAG_BITS-1:0]  issued_tag,
+  output logic [SB_ADDR_BITS-1:0] issued_address,
   output logic [SB_DATA_BITS-1:0] capture_data,
   output logic                    queue_credit,
   output logic                    slice_valid,
@@ -67,8 +73,12 @@ module sp_output
   end
 
   // Capture
-  // The macro output holds between reads, so the capture register loads on
-  // every edge and also serves the engine's compare.
+  // The macro output changes only after an edge that reads it: a line's
+  // read, which read_valid_q follows, or the engine's test read, which the
+  // engine's own read register (test_read) follows. The capture register
+  // loads at the edge after either, and holds in between, as the macro
+  // output does; behind a clock gate of that enable it is clocked only then
+  // (Specification, clock gating). It also serves the engine's compare.
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid_q <= 1'b0;
@@ -79,7 +89,12 @@ module sp_output
 
   always_ff @(posedge clk) begin
     capture_last_q <= read_last_q;
-    capture_data_q <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid_q | test_read) begin
+      capture_data_q <= read_data;
+    end
   end
 
   // Slice port
@@ -97,7 +112,14 @@ module sp_output
 
   always_ff @(posedge clk) begin
     slice_last_q <= capture_last_q;
-    slice_data_q <= capture_data_q;
+  end
+
+  // The slice data register loads at the edge after each capture, which is
+  // the only edge at which its input can have changed.
+  always_ff @(posedge clk) begin
+    if (capture_valid_q | test_captured) begin
+      slice_data_q <= capture_data_q;
+    end
   end
 
   // Line fields
@@ -121,6 +143,9 @@ module sp_output
     end
   end
 
+  assign issued_valid   = second_beat;
+  assign issued_tag     = line_tag_q;
+  assign issued_address = line_address_q;
   assign capture_data   = capture_data_q;
   assign queue_credit   = read_valid_q;
   assign slice_valid    = slice_valid_q;

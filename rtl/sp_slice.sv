@@ -27,6 +27,8 @@ module sp_slice
   input  logic                    test_line_read,
   input  logic                    test_line_write,
   input  logic                    test_line_captured,
+  input  logic                    test_data_landed,
+  input  logic                    test_data_captured,
   input  logic [5:0]              test_row,
   input  logic                    test_value,
 
@@ -53,6 +55,9 @@ module sp_slice
   logic                    entry_free;
   logic                    head_blocked;
   logic [SB_TAG_BITS-1:0]  issue_tag;
+  logic                    issued_valid;
+  logic [SB_TAG_BITS-1:0]  issued_tag;
+  logic [SB_ADDR_BITS-1:0] issued_address;
 
   logic                    data_read_enable;
   logic [5:0]              data_read_row;
@@ -193,6 +198,9 @@ module sp_slice
     .credit_valid    (credit_valid),
     .credit_tag      (credit_tag),
     .issue           (issue),
+    .issued_valid    (issued_valid),
+    .issued_tag      (issued_tag),
+    .issued_address  (issued_address),
     .head_address    (head_address),
     .match_load      (match_load),
     .compare_address (compare_address),
@@ -213,6 +221,11 @@ module sp_slice
     .read_data        (data_read_data),
     .throttle         (throttle),
     .way_mask         (way_mask),
+    .test_read        (test_data_landed),
+    .test_captured    (test_data_captured),
+    .issued_valid     (issued_valid),
+    .issued_tag       (issued_tag),
+    .issued_address   (issued_address),
     .capture_data     (capture_data),
     .queue_credit     (queue_credit),
     .slice_valid      (slice_valid),

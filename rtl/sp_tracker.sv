@@ -14,6 +14,9 @@ module sp_tracker
   input  logic [SB_TAG_BITS-1:0]  credit_tag,
 
   input  logic                    issue,
+  input  logic                    issued_valid,
+  input  logic [SB_TAG_BITS-1:0]  issued_tag,
+  input  logic [SB_ADDR_BITS-1:0] issued_address,
   input  logic [SB_ADDR_BITS-1:0] head_address,
   input  logic                    match_load,
   input  logic [SB_ADDR_BITS-1:0] compare_address,
@@ -34,7 +37,10 @@ module sp_tracker
   logic [ENTRIES-1:0]      free_below;
   logic [ENTRIES-1:0]      lowest_free;
   logic [ENTRIES-1:0]      allocate;
+  logic [ENTRIES-1:0]      issued_entry;
+  logic [ENTRIES-1:0]      stored_equal;
   logic [ENTRIES-1:0]      address_equal;
+  logic                    issued_equal;
   logic [ENTRIES-1:0]      next_match;
   logic                    follows_head;
 
@@ -78,20 +84,38 @@ module sp_tracker
     end
   end
 
+  // Entry addresses
+  // An entry's address is written at the edge after the one that allocates
+  // it, from the output stage's register of the issued line. The write
+  // enable then comes from registers alone, so that each entry's 46 bits sit
+  // behind a clock gate that opens only for that write (Specification,
+  // clock gating). No issue can follow at that edge, since an issue is
+  // always followed by its second beat.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      issued_entry[e] = issued_valid & (issued_tag == SB_TAG_BITS'(e));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (allocate[e]) begin
-        entry_address_q[e] <= head_address;
+      if (issued_entry[e]) begin
+        entry_address_q[e] <= issued_address;
       end
     end
   end
 
   // Head match
   // The next head is compared while the current head may be taking an
-  // entry at the same edge, so that entry matches on the head address.
+  // entry at the same edge, so that entry matches on the head address. The
+  // entry allocated at the edge before still waits for its address, and
+  // matches on the issued line's address.
+  assign issued_equal = issued_address == compare_address;
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      address_equal[e] = entry_address_q[e] == compare_address;
+      stored_equal[e]  = entry_address_q[e] == compare_address;
+      address_equal[e] = issued_entry[e] ? issued_equal : stored_equal[e];
     end
   end
 

@@ -73,6 +73,8 @@ module stash_partition
   logic                                   test_line_read;
   logic                                   test_line_write;
   logic                                   test_line_captured;
+  logic                                   test_data_landed;
+  logic                                   test_data_captured;
   logic [5:0]                             test_row;
   logic                                   test_value;
   logic [SB_PART_SLICES*SB_DATA_BITS-1:0] capture_data;
@@ -141,6 +143,8 @@ module stash_partition
     .test_line_read     (test_line_read),
     .test_line_write    (test_line_write),
     .test_line_captured (test_line_captured),
+    .test_data_landed   (test_data_landed),
+    .test_data_captured (test_data_captured),
     .test_row           (test_row),
     .test_value         (test_value),
     .capture_data       (capture_data[0*SB_DATA_BITS +: SB_DATA_BITS]),
@@ -175,6 +179,8 @@ module stash_partition
     .test_line_read     (test_line_read),
     .test_line_write    (test_line_write),
     .test_line_captured (test_line_captured),
+    .test_data_landed   (test_data_landed),
+    .test_data_captured (test_data_captured),
     .test_row           (test_row),
     .test_value         (test_value),
     .capture_data       (capture_data[1*SB_DATA_BITS +: SB_DATA_BITS]),
@@ -209,6 +215,8 @@ module stash_partition
     .test_line_read     (test_line_read),
     .test_line_write    (test_line_write),
     .test_line_captured (test_line_captured),
+    .test_data_landed   (test_data_landed),
+    .test_data_captured (test_data_captured),
     .test_row           (test_row),
     .test_value         (test_value),
     .capture_data       (capture_data[2*SB_DATA_BITS +: SB_DATA_BITS]),
@@ -243,6 +251,8 @@ module stash_partition
     .test_line_read     (test_line_read),
     .test_line_write    (test_line_write),
     .test_line_captured (test_line_captured),
+    .test_data_landed   (test_data_landed),
+    .test_data_captured (test_data_captured),
     .test_row           (test_row),
     .test_value         (test_value),
     .capture_data       (capture_data[3*SB_DATA_BITS +: SB_DATA_BITS]),
@@ -272,6 +282,8 @@ module stash_partition
     .test_line_read     (test_line_read),
     .test_line_write    (test_line_write),
     .test_line_captured (test_line_captured),
+    .test_data_landed   (test_data_landed),
+    .test_data_captured (test_data_captured),
     .test_row           (test_row),
     .test_value         (test_value),
     .capture_data       (capture_data),
