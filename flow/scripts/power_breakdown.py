@@ -19,6 +19,7 @@ COLUMNS = ["instance", "master", "vt", "area_um2", "role", "internal_w", "switch
 NUMBERS = ("area_um2", "internal_w", "switching_w", "leakage_w", "clock_pin_w", "clock_density", "gated_density")
 SIGNOFF_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PARTITIONS = 8
+LEAKAGE_UNITS = {"pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3, "W": 1e6}
 
 
 class InputError(Exception):
@@ -117,20 +118,25 @@ def read_macro_estimates(path):
     return {name: float(value) for name, value in estimates.items()}
 
 
-def read_macro_leakage(paths):
-    leakage = {}
+def read_macro_leakage(paths, what):
+    views = {}
     for path in paths:
-        text = need(Path(path), "register file Liberty").read_text()
+        try:
+            text = need(Path(path), what).read_text()
+        except (OSError, UnicodeDecodeError) as error:
+            raise InputError(f"cannot read the {what} {path}: {error}")
         cell = re.search(r"\bcell\s*\(\s*(\w+)\s*\)", text)
         if not cell:
             raise InputError(f"{path}: no cell")
-        unit = re.search(r'leakage_power_unit\s*:\s*"1(\w+)"', text)
-        scale = {"nW": 1e-3, "uW": 1.0, "mW": 1e3}.get(unit.group(1) if unit else "", None)
+        unit = re.search(r'\bleakage_power_unit\s*:\s*"?\s*1\s*([a-zA-Z]+)\s*"?\s*;', text)
+        scale = LEAKAGE_UNITS.get(unit.group(1) if unit else "")
         if scale is None:
             raise InputError(f"{path}: no leakage power unit")
-        values = [float(value) for value in re.findall(r"\bcell_leakage_power\s*:\s*([-+.\deE]+)", text)]
-        leakage[cell.group(1)] = values[0] * scale if values else None
-    return leakage
+        values = re.findall(r"\bcell_leakage_power\s*:\s*([-+.\deE]+)\s*;", text)
+        if cell.group(1) in views:
+            raise InputError(f"{path}: {cell.group(1)} given twice as {what}")
+        views[cell.group(1)] = {"path": path, "leakage_uw": float(values[0]) * scale if values else None}
+    return views
 
 
 def load_level(name, run, tables):
@@ -301,54 +307,125 @@ def cells_by(level, key, keys, out):
     table(f"{level['name']}: cells and area (um2) by {label}", [label, "cells", "area", "%"], rows, out)
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def bank_of(row):
+    name = row["instance"]
+    if row["role"] == "macro":
+        name = re.sub(r"[./][^./]*$", "", name)
+    name = re.sub(r"\bu_slice_\d+(?=[./]|$)", "u_slice_*", name)
+    name = re.sub(r"(?<=[^./])\$.*$", "", name)
+    name = re.sub(r"(\[\d+\])+$", "", name)
+    if row["role"] == "macro":
+        name = re.sub(r"_\d+$", "_*", name)
+    return name
+
+
 def clock_gating(level, out):
     tt = level["TT"]
     registers = [row for row in tt.values() if row["role"] == "register"]
     gated = [row for row in registers if row["gate"] != "-"]
-    banks = {}
+    gates = {}
     for row in tt.values():
         if row["master"].startswith("ICG"):
-            if row["clock_density"] is None or row["gated_density"] is None:
+            if row["clock_density"] is None or row["gated_density"] is None or row["clock_density"] <= 0:
                 raise InputError(f"{level['name']}: no clock activity for the gate {row['instance']}")
-            banks[row["instance"]] = row
-    members = defaultdict(lambda: [0, 0])
+            gates[row["instance"]] = row["gated_density"] / row["clock_density"]
+
+    # Registers and macros by bank and gate
+    members = defaultdict(lambda: defaultdict(lambda: [0, 0]))
+    driven = defaultdict(set)
     for row in tt.values():
         if row["gate"] == "-":
             continue
-        if row["gate"] not in banks:
+        if row["gate"] not in gates:
             raise InputError(f"{level['name']}: {row['instance']} is behind {row['gate']}, which is no clock gate")
-        members[row["gate"]][0 if row["role"] == "register" else 1] += 1
+        if row["role"] not in ("register", "macro"):
+            raise InputError(f"{level['name']}: {row['instance']} ({row['role']}) is listed behind the gate "
+                             f"{row['gate']}")
+        bank = bank_of(row)
+        members[bank][row["gate"]][0 if row["role"] == "register" else 1] += 1
+        driven[row["gate"]].add(bank)
+    if gates and not members:
+        raise InputError(f"{level['name']}: {len(gates)} clock gates, but no register or macro is behind any")
+    idle = sorted(set(gates) - set(driven), key=natural)
+    if idle:
+        raise InputError(f"{level['name']}: clock gates that drive no register or macro: {len(idle)} of "
+                         f"{len(gates)}, e.g. {idle[:3]}")
+
+    # A gate counts in every bank it drives, weighted by its own registers
+    # and macros in that bank
     rows = []
-    weighted = 0.0
-    for name in sorted(banks, key=lambda text: [int(part) if part.isdigit() else part
-                                                for part in re.split(r"(\d+)", text)]):
-        bank = banks[name]
-        share = bank["gated_density"] / bank["clock_density"] if bank["clock_density"] else 0.0
-        weighted += share * members[name][0]
-        rows.append([name, members[name][0], members[name][1], f"{100 * share:.2f}"])
-    table(f"{level['name']}: clock gates, open share = GCLK toggle rate over the gate's CLK toggle rate "
-          f"in the workload activity",
-          ["clock gate", "registers", "macros", "open %"], rows, out)
+    totals = [0, 0, 0.0]
+    for bank in sorted(members, key=natural):
+        counts = members[bank]
+        register_count = sum(entry[0] for entry in counts.values())
+        macro_count = sum(entry[1] for entry in counts.values())
+        open_share = sum(gates[gate] * sum(entry) for gate, entry in counts.items()) / (register_count + macro_count)
+        totals[0] += register_count
+        totals[1] += macro_count
+        totals[2] += sum(gates[gate] * entry[0] for gate, entry in counts.items())
+        rows.append([bank, len(counts), register_count, macro_count, f"{100 * open_share:.2f}"])
+    if totals[0] != len(gated):
+        raise InputError(f"{level['name']}: the banks hold {totals[0]} registers, {len(gated)} are behind a gate")
+    if totals[1] != sum(1 for row in tt.values() if row["role"] == "macro" and row["gate"] != "-"):
+        raise InputError(f"{level['name']}: the banks' macros differ from the macros behind a gate")
+    rows.append(None)
+    rows.append(["all", len(gates), totals[0], totals[1], ""])
+    table(f"{level['name']}: clock gates by bank. A register's bank is its name with u_slice_N as u_slice_* and\n"
+          f"without any $ suffix or trailing [n], a macro's bank the name of its parent (its own at the top) with\n"
+          f"u_slice_N as u_slice_* and a trailing _N as _*. Open share = GCLK toggle density over the gate's CLK\n"
+          f"toggle density in the workload activity, mean over a bank's gates weighted by what each drives in it",
+          ["bank", "gates", "registers", "macros", "open %"], rows, out)
+    shared = sum(1 for banks in driven.values() if len(banks) > 1)
+    if shared:
+        print(f"{shared} of the {len(gates)} gates drive more than one bank and count in each.", file=out)
     share = len(gated) / len(registers) if registers else 0.0
     print(f"{len(gated)} of {len(registers)} register clock pins ({100 * share:.1f} %) are behind a clock gate; "
-          f"the gated registers' clocks run {100 * weighted / len(gated) if gated else 0.0:.2f} % "
+          f"the gated registers' clocks run {100 * totals[2] / len(gated) if gated else 0.0:.2f} % "
           f"of the workload's cycles on average.", file=out)
     print(file=out)
 
 
-def macro_leakage(level, leakage, out):
+def macro_leakage(level, kit, copies, estimates, out):
     counts = defaultdict(int)
-    for row in level["TT"].values():
-        if row["role"] == "macro" and row["master"] in leakage:
+    signoff_uw = defaultdict(float)
+    for instance, row in level["TT"].items():
+        if row["role"] == "macro" and row["master"] != "stash_partition":
             counts[row["master"]] += 1
+            signoff_uw[row["master"]] += level["signoff"][instance]["leakage_w"] * 1e6
     rows = []
+    totals = [0, 0.0, 0.0]
     for master, count in sorted(counts.items()):
-        value = leakage[master]
-        rows.append([master, count, "none stated (library default 0)" if value is None else f"{value:.2f}",
-                     "-" if value is None else f"{value * count:.2f}"])
-    if rows:
-        table(f"{level['name']}: register files' leakage (uW) from their typical Liberty, estimate",
-              ["macro", "count", "each", "all"], rows, out)
+        for views, what in ((kit, "kit view"), (copies, "run-time copy"), (estimates, "limits estimate")):
+            if master not in views:
+                raise InputError(f"{level['name']}: no {what} for the register file {master}")
+        stated = kit[master]["leakage_uw"]
+        copied = copies[master]["leakage_uw"]
+        if copied is not None:
+            copy_text = f"{copied:.2f} uW"
+        else:
+            copy_text = "none (removed)" if stated is not None else "none"
+        totals = [total + value for total, value in zip(totals, (count, (stated or 0.0) * count,
+                                                                   estimates[master] * count))]
+        rows.append([master, count, "none" if stated is None else f"{stated:.2f}",
+                     "-" if stated is None else f"{stated * count:.2f}", copy_text,
+                     f"{estimates[master]:.3f}", f"{estimates[master] * count:.3f}"])
+    if not rows:
+        return
+    rows.append(None)
+    rows.append(["all", totals[0], "", f"{totals[1]:.2f}", "", "", f"{totals[2]:.3f}"])
+    table(f"{level['name']}: register file leakage stated by the kit's typical views and by the run-time copies, "
+          f"and the limits estimate that sign-off adds instead",
+          ["macro", "count", "kit each (uW)", "kit all (uW)", "run-time copy", "estimate each (mW)",
+           "estimate all (mW)"], rows, out)
+    for master in sorted(counts):
+        print(f"{master}: kit view {kit[master]['path']}, run-time copy {copies[master]['path']}", file=out)
+    print(f"Sign-off's table gives these {totals[0]} macros {sum(signoff_uw.values()):.2f} uW of leakage.",
+          file=out)
+    print(file=out)
 
 
 def main():
@@ -357,12 +434,16 @@ def main():
     parser.add_argument("--partition-run", type=Path, required=True)
     parser.add_argument("--top-run", type=Path, required=True)
     parser.add_argument("--limits", type=Path, required=True)
-    parser.add_argument("--register-files", nargs="+", required=True)
+    parser.add_argument("--register-files", nargs="+", required=True,
+                        help="run-time copies of the register file views")
+    parser.add_argument("--kit-register-files", nargs="+", required=True,
+                        help="the kit's own register file views")
     args = parser.parse_args()
     out = sys.stdout
     try:
         estimates = read_macro_estimates(args.limits)
-        leakage = read_macro_leakage(args.register_files)
+        copies = read_macro_leakage(args.register_files, "run-time copy")
+        kit = read_macro_leakage(args.kit_register_files, "kit view")
         partition = load_level("stash_partition", args.partition_run, args.tables)
         top = load_level("stash_bridge", args.top_run, args.tables)
 
@@ -373,7 +454,7 @@ def main():
         cells_by(partition, "vt", VTS + ("macro",), out)
         cells_by(partition, "role", ROLES, out)
         clock_gating(partition, out)
-        macro_leakage(partition, leakage, out)
+        macro_leakage(partition, kit, copies, estimates, out)
 
         workload(top, estimates, partition_mw, out)
         leakage_by_vt(top, partition_leakage, out)

@@ -134,6 +134,14 @@ proc role_of {name master db_inst} {
   return logic
 }
 
+# Table names by database name. A register's gate is written under the name
+# of the gate's own row, because the database name can differ from it in its
+# escapes.
+set table_names {}
+foreach inst [sta::network_leaf_instances] {
+  dict set table_names [[sta::sta_to_db_inst $inst] getName] [string map {\\ {}} [get_full_name $inst]]
+}
+
 # Clock gate of a register: up its clock net through buffers and inverters
 proc gate_of {db_iterm} {
   for {set step 0} {$step < 64} {incr step} {
@@ -154,7 +162,10 @@ proc gate_of {db_iterm} {
     set inst   [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      return [$inst getName]
+      if {![dict exists $::table_names [$inst getName]]} {
+        error "clock gate [$inst getName] is no leaf instance of the timing network"
+      }
+      return [dict get $::table_names [$inst getName]]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return -
