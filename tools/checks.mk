@@ -288,6 +288,34 @@ power-breakdown: $(CHECKS_ROOT)/flow/scripts/power_breakdown.tcl
 	python3 $(CHECKS_ROOT)/flow/scripts/power_breakdown.py --tables $(POWER_BUILD) \
 	  --partition-run $(POWER_PARTITION_RUN) --top-run $(POWER_TOP_RUN) --limits $(POWER_LIMITS) \
 	  --register-files $(POWER_KIT)/fakeregfile_64x64.lib $(POWER_KIT)/fakeregfile_32x46.lib \
+	  --kit-register-files $(KIT_NLDM)/fakeregfile_64x64.lib $(KIT_NLDM)/fakeregfile_32x46.lib \
 	  > $(POWER_BUILD)/power_breakdown.txt.part
 	mv $(POWER_BUILD)/power_breakdown.txt.part $(POWER_BUILD)/power_breakdown.txt
 	cat $(POWER_BUILD)/power_breakdown.txt
+
+# ----------------------------------------------------------------------------
+# Register banks
+# ----------------------------------------------------------------------------
+
+# The workload run on the RTL with a value dump, and the share of cycles in
+# which each register bank of both synthesized netlists changes
+BANK_DUMP       = $(CHECKS_BUILD)/banks/workload.vcd
+BANK_PARTITION ?= $(PARTITION_OUT)/synth.v
+BANK_TOP       ?= $(TOP_OUT)/synth.v
+BANK_PIN_UW    ?=
+
+.PHONY: bank-activity
+bank-activity: $(BANK_PARTITION) $(BANK_TOP) $(CHECKS_ROOT)/flow/scripts/bank_activity.py
+	mkdir -p $(CHECKS_BUILD)/banks
+	@printf '%s\n' $(RTL_FILES) $(CHECKS_ROOT)/tb/stash_bench_pkg.sv $(CHECKS_ROOT)/tb/stash_bridge_tb.sv \
+	  > $(CHECKS_BUILD)/banks/workload.f
+	cd $(CHECKS_BUILD)/banks && timeout $(CHECK_TIMEOUT) $(SIM_EXE) sim -f workload.f --threads $(SIM_THREADS) \
+	  --top stash_bridge_tb --seed $(SIM_SEED) +test=workload +period_ns=0.6667 -vcd workload.vcd +vcd_arrays \
+	  > workload.log 2>&1
+	grep -q '^BENCH PASS' $(CHECKS_BUILD)/banks/workload.log
+	python3 $(CHECKS_ROOT)/flow/scripts/bank_activity.py --netlist $(BANK_PARTITION) --dump $(BANK_DUMP) \
+	  --scope stash_bridge_tb.dut.u_partition_0 $(if $(BANK_PIN_UW),--pin-uw $(BANK_PIN_UW)) \
+	  > $(CHECKS_BUILD)/banks/stash_partition.txt
+	python3 $(CHECKS_ROOT)/flow/scripts/bank_activity.py --netlist $(BANK_TOP) --dump $(BANK_DUMP) \
+	  --scope stash_bridge_tb.dut > $(CHECKS_BUILD)/banks/stash_bridge.txt
+	cat $(CHECKS_BUILD)/banks/stash_partition.txt $(CHECKS_BUILD)/banks/stash_bridge.txt
