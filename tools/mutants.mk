@@ -129,3 +129,46 @@ $(addprefix mutant-,$(MUTANTS_EQUIVALENT) $(MUTANTS_REFUTED)): mutant-%:
 	timeout $(MUTANT_TIMEOUT) $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	$(PYTHON) $(MUTANT_HELPER) verdict --name $* --expect $($*.expect) --report report.json \
 	  --log $$dir/eqcheck.out --exit-code $$status --wall $(MUTANT_TIMEOUT)
+
+# ----------------------------------------------------------------------------
+# Mutants of the clock gate enables
+# ----------------------------------------------------------------------------
+
+# Each mutant of the enables that decide when a gated bank loads is applied
+# to a copy of the RTL and must be caught by a bench run, started from random
+# register values as the sign-off bench starts. A mutant listed as surviving
+# must pass every run, so that a change of either kind shows. A mutant whose
+# edit matches no line of the RTL fails.
+SIM_EXE          ?= poppy
+ENABLE_CAUGHT     = tracker_write_never tracker_write_any_entry tracker_match_stored tracker_match_swapped \
+                    capture_line_read capture_bist_read slice_data_capture
+ENABLE_SURVIVING  = slice_data_bist
+ENABLE_RUNS       = workload same_line tracker_fill mbist latency
+ENABLE_BUILD      = $(MUTANT_BUILD)/enable
+ENABLE_FILES      = $(MUTANT_ROOT)/tb/models/asap7_cells.v $(MUTANT_ROOT)/tb/models/fakeregfile_64x64.v \
+                    $(MUTANT_ROOT)/tb/models/fakeregfile_32x46.v $(MUTANT_ROOT)/tb/stash_bench_pkg.sv \
+                    $(MUTANT_ROOT)/tb/stash_bridge_tb.sv
+
+.PHONY: enable-mutants
+enable-mutants:
+	@rm -rf $(ENABLE_BUILD); mkdir -p $(ENABLE_BUILD); failed=0; \
+	for mutant in $(ENABLE_CAUGHT) $(ENABLE_SURVIVING); do \
+	  dir=$(ENABLE_BUILD)/$$mutant; mkdir -p $$dir; cp -r $(MUTANT_ROOT)/rtl $$dir/rtl; changed=0; \
+	  for file in $$dir/rtl/*.sv; do \
+	    sed -f $(MUTANT_SCRIPTS)/enable_$$mutant.sed $$file > $$file.new; \
+	    if ! cmp -s $$file $$file.new; then changed=$$((changed + 1)); mv $$file.new $$file; else rm $$file.new; fi; \
+	  done; \
+	  if [ $$changed -ne 1 ]; then echo "$$mutant: FAIL, the edit changes $$changed files"; failed=1; continue; fi; \
+	  { echo $$dir/rtl/sb_pkg.sv; ls $$dir/rtl/*.sv | grep -v sb_pkg; printf '%s\n' $(ENABLE_FILES); } > $$dir/files.f; \
+	  caught=; \
+	  for run in $(ENABLE_RUNS); do \
+	    timeout 300 $(SIM_EXE) sim -f $$dir/files.f --top stash_bridge_tb --seed 1 --threads 1 --two-state=random:3 \
+	      +test=$$run +period_ns=0.6667 > $$dir/$$run.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$dir/$$run.log; then caught="$$caught $$run"; fi; \
+	  done; \
+	  expect=caught; case " $(ENABLE_SURVIVING) " in *" $$mutant "*) expect=survives;; esac; \
+	  verdict=$$([ -n "$$caught" ] && echo caught || echo survives); \
+	  printf '%-26s %-8s (expected %s)%s\n' $$mutant $$verdict $$expect "$${caught:+ by$$caught}"; \
+	  if [ $$verdict != $$expect ]; then failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ENABLE MUTANTS FAIL"; exit 1; fi; echo "ENABLE MUTANTS PASS"
