@@ -39,9 +39,10 @@ mutants: bench
 	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(JOBS) --only mutants,coverage --out $(BUILD)/signoff/$(PARTITION).mutants
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(JOBS) --only mutants,coverage --out $(BUILD)/signoff/$(TOP).mutants
 
-# Surviving mutants proved equal to the RTL, and neighbours that must be refuted
+# Surviving mutants proved equal to the RTL, and neighbours that must be
+# refuted; mutants of the clock gate enables against the bench
 mutant-proofs:
-	$(MAKE) --no-print-directory -f tools/mutants.mk mutant-proofs
+	$(MAKE) --no-print-directory -f tools/mutants.mk mutant-proofs enable-mutants
 
 # Protocol models, outside CI
 model:
@@ -217,7 +218,7 @@ signoff-top: top-route signoff-partition
 
 signoff: signoff-partition signoff-top
 	$(MAKE) --no-print-directory -f tools/checks.mk checks
-	$(MAKE) --no-print-directory -f tools/mutants.mk mutant-proofs
+	$(MAKE) --no-print-directory -f tools/mutants.mk mutant-proofs enable-mutants
 
 test: ci
 
