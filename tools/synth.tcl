@@ -38,7 +38,7 @@ set_dont_use {
   DFFLQ*_ASAP7*
   DFFASRHQNx1_ASAP7*
   SDF*_ASAP7*
-  ICGx1_ASAP7* ICGx2p67DC_ASAP7* ICGx3_ASAP7* ICGx4*_ASAP7* ICGx5*_ASAP7*
+  ICGx1_ASAP7* ICGx2p67DC_ASAP7* ICGx3_ASAP7* ICGx4DC_ASAP7* ICGx5*_ASAP7*
   ICGx6p67DC_ASAP7* ICGx8DC_ASAP7*
 }
 
@@ -52,7 +52,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 8
+# The level's settings name the gate cell and the most bits behind one gate
+set gate_cell [expr {[info exists ::env(CLOCK_GATE_CELL)] ? $::env(CLOCK_GATE_CELL) : "ICGx2_ASAP7_75t_R"}]
+set gate_bits {}
+if {[info exists ::env(CLOCK_GATE_MAX_BITS)] && $::env(CLOCK_GATE_MAX_BITS) ne ""} {
+  set gate_bits [list -max_bits $::env(CLOCK_GATE_MAX_BITS)]
+}
+set_clock_gating -cells $gate_cell -min_bits 8 {*}$gate_bits
 
 # ----------------------------------------------------------------------------
 # Design
