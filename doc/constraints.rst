@@ -136,10 +136,27 @@ extraction read the partition's worst setup at 5.8 ps where sign-off read
 The top's swaps are chosen flat, so that a cell on a boundary path is
 judged on both levels together, and then checked on the views, because the
 views take the port reference register that sign-off takes. In the
-partition, the cells on a path from an input port or to an output port keep
-their masters, and so does every load on the nets of a path to an output
-port. Its timing views then keep every arc, and only the clock's minimum
-period moves (run p19).
+partition, the cells on port paths take part as well, judged against the
+port budgets of section 5 with the same guards. The partition's timing views
+are written after the recovery, and the top is closed on them and judged on
+flat timing with every budget of section 5. Release 1.3 kept the port paths
+at their masters so that the views kept every arc (run p19); the clock gating
+of release 1.4 brings a new netlist, and so new views, in any case.
+
+2.3 Scan inputs of the partition
+--------------------------------
+
+A scan input's path runs from the 460 ps budget to the chain head's scan
+pin. Its hold at FF counts from the reference register's early arrival and
+its setup at SS from its late one, with no common path credited between the
+two, so the path must be at least about 45 ps long at FF and at most about
+130 ps at SS. The hold repair gives up on some of these ends after a few
+passes. The last stage therefore puts BUFx2 delay cells (RVT, else LVT, else
+SLVT) at each head's scan pin while setup keeps its 5 ps margin, and then
+takes larger buffers on the path where one more cell would not fit, until
+hold reaches 4 ps at FF. Chain heads keep their clock leaves, and a register
+behind a clock gate never moves to another leaf, since that would take it
+off its gate.
 
 3 Exceptions
 ============

@@ -202,16 +202,19 @@ domains on scan_clk. The constraints are given in Constraints and port budgets.
 
 A register bank whose data holds in most cycles is clocked through a clock
 gate that opens only in the cycles that load it. The gate is the kit's
-latch-based ICGx2 (ENA, SE, GCLK). Synthesis infers the gates from the
-enables of the RTL, one gate for every 11 or 12 registers of an enable,
-which is as many as one ICGx2 drives without buffers. No tree is built below
-a gate; the placer puts each gate beside its registers, and the gates are
-sinks of the partition's clock tree like the registers. Every enable of a
-gated bank is decoded from registers, so that it settles early in the cycle
-against the gate's clock, which arrives ahead of the registers' by the
-gate's own delay. Enables that depend on the issue decision are left on
-their multiplexers because they arrive late. The slice's macro clock gate
-(section 5) is instantiated and is not counted here.
+latch-based ICGx4 in LVT (ENA, SE, GCLK). Synthesis infers the gates from the
+enables of the RTL, with at most 16 registers behind one gate, which an LVT
+ICGx4 drives within the tree's slew aim of 50 ps. No buffer stands below a
+gate, so a gated register is as many levels from the root as a free one.
+The placer puts each gate beside its registers, and the gates are sinks of
+the partition's clock tree like the registers. An RVT ICGx2 of 12 registers
+needed a buffer below it, which made the tree one level deeper and its
+latency at SS about 60 ps longer. Every enable of a gated bank is decoded
+from registers, so that it settles early in the cycle against the gate's
+clock, which arrives ahead of the registers' by the gate's own delay.
+Enables that depend on the issue decision are left on their multiplexers
+because they arrive late. The slice's macro clock gate (section 5) is
+instantiated and is not counted here.
 
 The gated banks of the partition are listed below. The open share is the
 share of workload cycles in which the bank's data changes, from the

@@ -52,6 +52,93 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+
+# A scan input's window lies between hold at FF, against a reference register
+# that is early there, and setup at SS, against one that is late, and the
+# repair above gives up on such ends after a few passes. Delay cells go on at
+# the chain head's scan input, one at a time, each the slowest of BUFx2 in
+# RVT, LVT and SLVT that leaves setup its margin; a cell that does not is
+# taken out again. Their chain heads keep their clocks.
+proc undo_delay_cell {block end} {
+  set load [get_pins $end]
+  set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set scan_delays 0
+set scan_ends {}
+foreach path_end [find_timing_paths -from [get_ports scan_in*] -path_delay min -group_path_count 100 \
+                    -endpoint_path_count 1 -slack_max $::env(SCAN_HOLD_MARGIN)] {
+  set end [get_full_name [[$path_end path] pin]]
+  lappend scan_ends [get_full_name [get_property [get_pins $end] instance]]
+  for {set count 0} {$count < 4 && [get_property [get_pins $end] slack_min] < $::env(SCAN_HOLD_MARGIN)} {incr count} {
+    set kept 0
+    foreach cell {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $end] -buffer_name scan_hold -net_name scan_hold_net
+      if {[get_property [get_pins $end] slack_max] >= $::env(SETUP_SLACK_MARGIN)} {
+        set kept 1
+        break
+      }
+      undo_delay_cell $block $end
+    }
+    if {!$kept} {
+      break
+    }
+    incr scan_delays
+  }
+  # What one more cell cannot take, a larger buffer on the path may: its
+  # delay grows by a few ps at FF
+  set path_cells {}
+  foreach path_end [find_timing_paths -to [get_pins $end] -path_delay min -group_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]] && [get_full_name $cell] ni $path_cells} {
+        lappend path_cells [get_full_name $cell]
+      }
+    }
+  }
+  foreach name $path_cells {
+    if {[get_property [get_pins $end] slack_min] >= $::env(SCAN_HOLD_MARGIN)} {
+      break
+    }
+    set master [get_property [get_cells $name] ref_name]
+    foreach size {3 4 5} {
+      set target [regsub {^BUFx[0-9]+f?_} $master "BUFx${size}_"]
+      if {$target eq $master || ![llength [get_lib_cells -quiet */$target]]} {
+        continue
+      }
+      set hold [get_property [get_pins $end] slack_min]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+      if {[get_property [get_pins $end] slack_max] >= $::env(SETUP_SLACK_MARGIN) &&
+          [get_property [get_pins $end] slack_min] > $hold} {
+        set master $target
+        incr scan_delays
+        if {[get_property [get_pins $end] slack_min] >= $::env(SCAN_HOLD_MARGIN)} {
+          break
+        }
+      } else {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      }
+    }
+  }
+  puts [format "Scan input: %s hold %.1f ps, setup %.1f ps" $end [get_property [get_pins $end] slack_min] \
+          [get_property [get_pins $end] slack_max]]
+}
+puts "Scan input: $scan_delays delay cells and larger buffers"
+
+# ----------------------------------------------------------------------------
 # Registers on a late branch
 # ----------------------------------------------------------------------------
 
@@ -108,6 +195,9 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
     continue
   }
   set clock_pin [$inst findITerm CLK]
+  if {![ungated [$clock_pin getNet]] || [string map {\\ {}} [$inst getName]] in $scan_ends} {
+    continue
+  }
   lassign [$inst getLocation] x y
   set best ""
   set least 1e9
@@ -186,9 +276,11 @@ check_placement
 # ----------------------------------------------------------------------------
 
 # On the routed wires, with the layout constraints, which leave the test
-# inputs free and so time every mode at the functional period. Cells on a
-# path from an input port or to an output port keep their masters, so the
-# partition's timing views stay as they are.
+# inputs free and so time every mode at the functional period. The port
+# paths take part where VT_PORT_PATHS is 1: their slack is read against the
+# port budgets, the views are written afterwards, and the top is judged on
+# flat timing. Otherwise cells on a path from an input port or to an output
+# port keep their masters, so the partition's timing views stay as they are.
 source [file join [file dirname [info script]] vt_recover.tcl]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
@@ -196,21 +288,23 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 set boundary [dict create]
-foreach cell_name [vt_cone [get_nets -quiet -of_objects [all_inputs -no_clocks]] out] {
-  dict set boundary $cell_name 1
-}
-set outputs [vt_cone [get_nets -quiet -of_objects [all_outputs]] in]
-foreach cell_name $outputs {
-  dict set boundary $cell_name 1
-}
+if {!$::env(VT_PORT_PATHS)} {
+  foreach cell_name [vt_cone [get_nets -quiet -of_objects [all_inputs -no_clocks]] out] {
+    dict set boundary $cell_name 1
+  }
+  set outputs [vt_cone [get_nets -quiet -of_objects [all_outputs]] in]
+  foreach cell_name $outputs {
+    dict set boundary $cell_name 1
+  }
 
-# On the paths to the outputs, every load of a net that such a path takes
-# keeps its master too, since a new master's pin load moved the views by up
-# to 0.3 ps (run p19)
-foreach cell_name $outputs {
-  foreach net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $cell_name]]] {
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      dict set boundary [get_full_name [get_cells -of_objects $pin]] 1
+  # On the paths to the outputs, every load of a net that such a path takes
+  # keeps its master too, since a new master's pin load moved the views by up
+  # to 0.3 ps (run p19)
+  foreach cell_name $outputs {
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects [get_cells $cell_name]]] {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        dict set boundary [get_full_name [get_cells -of_objects $pin]] 1
+      }
     }
   }
 }

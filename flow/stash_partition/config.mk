@@ -38,6 +38,11 @@ export LAYOUT_SDC       = $(SDC_FILE)
 export CORNER           = WC
 export ASAP7_USE_VT     = RVT LVT SLVT
 
+# Clock gates that synthesis infers: an LVT gate of 16 bits at most drives its
+# registers without a buffer, so the tree gains no level below it (run p20)
+export CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_MAX_BITS = 16
+
 export MACRO_LEFS       = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                           $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 export MACRO_LIBS       = $(PROJECT_ROOT)/build/kit/fakeregfile_64x64.lib \
@@ -96,6 +101,9 @@ export MACRO_CLOCK_EARLY   = 20
 export SETUP_SLACK_MARGIN  = 5
 export HOLD_SLACK_MARGIN   = 10
 
+# Hold that a scan input's chain head keeps after the last stage, ps
+export SCAN_HOLD_MARGIN    = 4
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -114,4 +122,5 @@ export ECO_TCL             = $(PROJECT_ROOT)/flow/scripts/partition_eco.tcl
 # cell on its nets, ps (Constraints, section 2.2)
 export VT_SETUP_GUARD      = 20
 export VT_HOLD_GUARD       = 10
+export VT_PORT_PATHS       = 1
 export ABSTRACT_TCL        = $(PROJECT_ROOT)/flow/scripts/partition_views.tcl
