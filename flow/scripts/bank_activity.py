@@ -93,9 +93,14 @@ def read_dump(path, scope, clock, wanted):
                     clock_code = code
                 if full.startswith(scope + "."):
                     relative = full[len(scope) + 1:]
+                    element = re.match(r"^(.*)\[\d+\]$", relative)
                     if relative in wanted:
                         codes[code].append(relative)
                         widths[relative] = width
+                    elif element and element.group(1) in wanted:
+                        # An unpacked array of single bits is dumped element by element
+                        codes[code].append(element.group(1))
+                        widths[element.group(1)] = widths.get(element.group(1), 0) + width
             elif line.startswith("$enddefinitions"):
                 break
         if clock_code is None:
@@ -116,12 +121,14 @@ def read_dump(path, scope, clock, wanted):
             if not rising:
                 return
             edges += 1
+            changed = set()
             for code, current in value.items():
                 if at_edge.get(code) != current:
                     if code in at_edge:
-                        for name in codes[code]:
-                            changes[name] += 1
+                        changed.update(codes[code])
                     at_edge[code] = current
+            for name in changed:
+                changes[name] += 1
 
         for raw in handle:
             if not raw.strip():
