@@ -36,3 +36,51 @@ clock network                          18.655 mW    6.6 mW
 logic (enable multiplexers removed)    2.020 mW     1.7 mW
 partition (sign-off figure)            46.70 mW     34.4 mW
 =====================================  ===========  ===========
+
+Trials
+======
+
+Each trial was judged at the clock tree, and two of them on the routed
+partition by the sign-off command's slack stage.
+
+=====================  =====  =======  =======  =============  ===================
+Gate cell, most bits   Gates  Clock    Levels   Latency at SS  Routed partition
+                              buffers
+=====================  =====  =======  =======  =============  ===================
+ICGx2 RVT, 12          589    743      7        311 - 333 ps   hold -9.18 ps (FF)
+ICGx4 RVT, 16          437    739      8        311 - 326 ps   not routed
+ICGx4 LVT, 24          293    363      8        300 - 319 ps   not routed
+ICGx5 LVT, 24          293    378      6        229 - 253 ps   flow: +6.5 / -0.4 ps
+ICGx4 LVT, 16          437    302      7        241 - 260 ps   flow: +7.7 / -0.5 ps
+=====================  =====  =======  =======  =============  ===================
+
+With RVT gates, and with 24 registers behind an ICGx4, the tree builder put
+a buffer below most gates to meet its slew aim of 50 ps, which added a
+level and about 70 ps at SS to every register. The deeper tree closed the
+scan inputs' window (Constraints, section 2.3). The last stage also had a
+fault: it moved a register that still missed hold to a neighbour's leaf,
+and for a gated register that leaf was ungated, which took the register
+off its gate. It now moves only registers on ungated leaves, and scan
+heads get delay cells and larger buffers instead. ICGx4 LVT of 16 bits was
+kept, as its flow setup slack was the better of the two without a buffer
+below the gates.
+
+Result
+======
+
+Sign-off's slack stage on the routed partition (``--only
+parasitics,slack,clocks,electrical``): setup +5.938 ps at SS (func and
+mbist), hold +3.723 ps at FF, clock latency 254.3 ps, skew 23.1 ps, port
+skew 13.9 ps, clock slew 32.7 ps; every timing, clock and electrical item
+passes. The last stage put 11 delay cells or larger buffers on the scan
+inputs and raised the threshold voltage of 8,954 cells (6,884 LVT to RVT,
+1,365 SLVT to RVT, 705 SLVT to LVT), port paths included. The routed
+netlist is proved equal to the RTL (4,050 points, 6.7 s).
+
+The sign-off command's power stage gave 34.974 mW at TT under the workload,
+against 46.70 mW in r05 and 34.4 mW foreseen. Its per-instance table puts
+3.968 mW in the 357 clock buffers, 0.297 mW in the 441 clock gates and
+2.557 mW in the registers (all pins), against 5.428, 0.018 and 13.712 mW in
+r05. The standard-cell leakage at SS 100 C, from the breakdown's session on
+the same extraction, is 200.1 uW (296.2 uW in r05), and the SLVT share of
+the cells is 5.6% (8.6%). The release run's breakdown gives the role table.

@@ -93,3 +93,4 @@ t38,2026-12-23,e27ebc6,stash_bridge,VT stage,16.4,0.0,6.7,0,0,,,"threshold volta
 r05,2026-12-23,e27ebc6,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 85 min, make exit 0: SIGNOFF PASS at both levels (28 and 29 checks), slacks equal to r04, flat timing PASS in six readings, power breakdown PASS (46.70 and 401.40 mW), leakage at SS 100 C: partition 296.2 uW (-10.1%), top's own 333.7 uW (-66.0%); make handoff passes"
 ci07,2026-12-23,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r05 and make handoff: pass in 2,138 s (35.6 min), over the 30-minute aim; top-route 1,371 s on the critical path"
 ci08,2026-12-24,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle: pass in 1,694 s (28.2 min), within the 30-minute aim; against ci07 (beside the release run) the top layout took 1,038 s instead of 1,371, partition route 254 instead of 323, the partition routed sign-off 293 instead of 418, mutants 732 instead of 901"
+p20,2026-12-24,4970875,stash_partition,sign-off timing,5.9,0.0,3.7,0,0,,,"clock-gated RTL: 437 LVT ICGx4 of 16 bits over 6,745 registers, 302 clock buffers, latency 254 ps; scan input hold step and port paths in the VT recovery (8,954 swaps); --only parasitics,slack,clocks,electrical pass; power 34.974 mW (46.70 in r05, 34.4 foreseen); leakage SS 100 C 200.1 uW; SLVT 5.6%"
