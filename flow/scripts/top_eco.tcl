@@ -558,6 +558,45 @@ proc flat_outputs {block setup hold margin recover} {
     remove_buffers {*}$removed
   }
   puts "Flat: [llength $removed] hold buffers off $ports output paths"
+
+  # A port whose chain came off entirely meets the partition's pin, and a
+  # port must meet a buffer: it gets an SLVT BUFx2 at the port again. With
+  # the partitions' clock gating, 41 slice outputs had lost every buffer
+  # (run t39).
+  set db [ord::get_db]
+  set restored 0
+  foreach port [lsort [dict keys $setup]] {
+    set term [$block findBTerm $port]
+    if {$term eq "NULL" || [$term getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$term getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set suffix [regsub -all {[^A-Za-z0-9]} $port _]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] "flat_port_buffer_$suffix"]
+    set inner  [odb::dbNet_create $block "flat_port_net_$suffix"]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set box [[lindex [$term getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend nets [$net getName] [$inner getName]
+    incr restored
+  }
+  if {$restored} {
+    global_connect
+  }
+  puts "Flat: $restored port buffers put back"
   return $nets
 }
 
@@ -787,6 +826,25 @@ proc flat_input_budget {outside boundaries hold recover margin} {
       lappend changes "$name $master -> $faster"
       incr swaps
     }
+
+    # Where no cell is faster, hold buffers of the input's chain come off
+    # while flat hold keeps the flat margin (run t41)
+    if {$estimate > $budget - $margin} {
+      foreach name [input_hold_chain [ord::get_db_block] $port] {
+        if {$estimate <= $budget - $margin || $name in $::flat_budget_removed} {
+          continue
+        }
+        lassign [cell_delays $name] gain lost
+        if {$hold_left - $lost < $::env(ECO_FLAT_MARGIN)} {
+          continue
+        }
+        lappend ::flat_budget_removed $name
+        set estimate  [expr {$estimate - $gain}]
+        set hold_left [expr {$hold_left - $lost}]
+        lappend changes "$name off"
+        incr swaps
+      }
+    }
     dict set ::flat_hold_left $port $hold_left
     if {[llength $changes]} {
       incr ports
@@ -798,7 +856,21 @@ proc flat_input_budget {outside boundaries hold recover margin} {
     puts [format "Flat: %s %.1f ps outside against %d, %.1f ps after (%s), hold %.1f ps left: %s" \
       $port $first $budget $estimate $verdict $hold_left [expr {[llength $changes] ? [join $changes ", "] : "no faster cell"}]]
   }
-  puts "Flat: $swaps cells made faster on $ports inputs near their budget, $left left over it"
+  puts "Flat: $swaps cells made faster or taken off on $ports inputs near their budget, $left left over it"
+  set nets {}
+  if {[llength $::flat_budget_removed]} {
+    set block [ord::get_db_block]
+    foreach name $::flat_budget_removed {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    remove_buffers {*}$::flat_budget_removed
+  }
+  return $nets
 }
 
 # Where a cell behind an input's buffer costs the input's setup, one goes
@@ -1125,8 +1197,9 @@ switch -glob $step {
       set removed_nets [flat_outputs $block $flat_setup $flat_hold $::env(ECO_FLAT_MARGIN) \
         $::env(ECO_FLAT_RECOVER_MARGIN)]
       lappend removed_nets {*}[flat_input_recover $block $flat_hold $::env(ECO_FLAT_INPUT_RECOVER_MARGIN)]
-      flat_input_budget $flat_outside $boundaries $flat_hold $::env(ECO_FLAT_INPUT_RECOVER_MARGIN) \
-        $::env(ECO_FLAT_BUDGET_MARGIN)
+      set ::flat_budget_removed {}
+      lappend removed_nets {*}[flat_input_budget $flat_outside $boundaries $flat_hold \
+        $::env(ECO_FLAT_INPUT_RECOVER_MARGIN) $::env(ECO_FLAT_BUDGET_MARGIN)]
       flat_inputs $block $flat_hold $::env(ECO_FLAT_MARGIN)
       flat_output_hold $block $flat_hold $flat_setup $::env(ECO_FLAT_MARGIN)
     } else {
