@@ -94,3 +94,6 @@ r05,2026-12-23,e27ebc6,both,release,16.4,0.0,6.7,0,0,,,"make -j2 signoff JOBS=6 
 ci07,2026-12-23,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME beside the release run r05 and make handoff: pass in 2,138 s (35.6 min), over the 30-minute aim; top-route 1,371 s on the critical path"
 ci08,2026-12-24,e27ebc6,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle: pass in 1,694 s (28.2 min), within the 30-minute aim; against ci07 (beside the release run) the top layout took 1,038 s instead of 1,371, partition route 254 instead of 323, the partition routed sign-off 293 instead of 418, mutants 732 instead of 901"
 p20,2026-12-24,4970875,stash_partition,sign-off timing,5.9,0.0,3.7,0,0,,,"clock-gated RTL: 437 LVT ICGx4 of 16 bits over 6,745 registers, 302 clock buffers, latency 254 ps; scan input hold step and port paths in the VT recovery (8,954 swaps); --only parasitics,slack,clocks,electrical pass; power 34.974 mW (46.70 in r05, 34.4 foreseen); leakage SS 100 C 200.1 uW; SLVT 5.6%"
+p21,2026-12-24,uncommitted,stash_partition,clock tree,6.2,0.0,3.1,0,0,,,"trial trees for the gated partition: -max_slew 60, -no_insertion_delay (skew 91.6 ps), BUFx16f/BUFx24 in the list (215-245 ps, routed +6.18/+3.13 ps), SLVT tree cells (197-226 ps, routed +3.69/+9.00 ps, leakage +56 uW); none improved the top, p20 kept"
+t39,2026-12-24,4970875,stash_bridge,sign-off timing,9.4,0.0,0.5,0,0,,,"top on the gated partition with the flow of release 1.3: slack stage +9.364/+0.526 ps; electrical fails (41 slice outputs without a port buffer); flat FAIL func/mbist SS: credit inputs 403.9 ps outside against 390 (boundary setup +11.0 ps); flat setup +10.5 ps; 4,995 hold cells"
+t40,2026-12-24,uncommitted,stash_bridge,flat ECO,6.8,0.0,,0,0,,,"hold buffer at the output port kept: flat setup +6.8 ps, slice outputs 398.1 ps outside against 390, credit inputs 404.7; 8,370 hold cells; with the kept buffers made SLVT (t40a) flat setup +4.4 ps"
