@@ -322,7 +322,9 @@ SS. The stage therefore also measures, flat at SS, the part outside the
 partition of every top input that enters one, and where it comes within
 3 ps of the budget makes the cells ahead of the partition faster, one
 threshold voltage at a time, while flat hold keeps 8 ps (run t34: 386.4 ps
-at most on the r03 layout). Outer-edge budgets of 400 ps
+at most on the r03 layout). Where no cell on such an input is faster, its
+hold buffers come off while flat hold keeps the flat margin of 3 ps (run
+t39). Outer-edge budgets of 400 ps
 that take these cells were laid out at the partition (run p18) and given up
 (runs t29, t30), so the budgets above stand, and the alignment term is the
 only term that changed since release 1.1.
@@ -459,5 +461,6 @@ after extraction (5.4 ps on one path of run t24). Outputs that meet setup
 also lose the hold buffers that flat hold does not need, down to 10 ps of
 flat hold (ECO_FLAT_RECOVER_MARGIN), and inputs down to 8 ps
 (ECO_FLAT_INPUT_RECOVER_MARGIN), a hold buffer that must stay being made the
-smallest BUFx2 that keeps it. The sign-off constraints are not changed by
-any of this.
+smallest BUFx2 that keeps it. An output whose whole chain comes off gets an
+SLVT BUFx2 at its port again, because every port must meet a buffer (run
+t39). The sign-off constraints are not changed by any of this.
