@@ -209,7 +209,9 @@ gate, so a gated register is as many levels from the root as a free one.
 The placer puts each gate beside its registers, and the gates are sinks of
 the partition's clock tree like the registers. An RVT ICGx2 of 12 registers
 needed a buffer below it, which made the tree one level deeper and its
-latency at SS about 60 ps longer. Every enable of a gated bank is decoded
+latency at SS about 70 ps longer (run p20). Even so, the gate adds one stage
+to the clock path of a gated register, and the partition's clock latency at
+SS is about 254 ps against 186 ps in release 1.3. Every enable of a gated bank is decoded
 from registers, so that it settles early in the cycle against the gate's
 clock, which arrives ahead of the registers' by the gate's own delay.
 Enables that depend on the issue decision are left on their multiplexers
@@ -247,8 +249,8 @@ slice data register loads at the edge after each capture.
 Each gate behaves as follows in the other modes.
 
 - Reset: the gated banks hold no reset, except the slice port's alloc, way
-  mask and tag, whose gate enable includes the partition reset, so that a
-  reset always loads them.
+  mask and tag and the quiet time counter, whose gate enables include the
+  partition reset, so that a reset always loads them.
 - Scan shift: SE of every gate is tied to scan_en, so shift clocks every
   scan register whatever the functional enables hold. In capture (scan_en
   low) the gates follow their functional enables.
