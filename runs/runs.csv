@@ -97,3 +97,5 @@ p20,2026-12-24,4970875,stash_partition,sign-off timing,5.9,0.0,3.7,0,0,,,"clock-
 p21,2026-12-24,uncommitted,stash_partition,clock tree,6.2,0.0,3.1,0,0,,,"trial trees for the gated partition: -max_slew 60, -no_insertion_delay (skew 91.6 ps), BUFx16f/BUFx24 in the list (215-245 ps, routed +6.18/+3.13 ps), SLVT tree cells (197-226 ps, routed +3.69/+9.00 ps, leakage +56 uW); none improved the top, p20 kept"
 t39,2026-12-24,4970875,stash_bridge,sign-off timing,9.4,0.0,0.5,0,0,,,"top on the gated partition with the flow of release 1.3: slack stage +9.364/+0.526 ps; electrical fails (41 slice outputs without a port buffer); flat FAIL func/mbist SS: credit inputs 403.9 ps outside against 390 (boundary setup +11.0 ps); flat setup +10.5 ps; 4,995 hold cells"
 t40,2026-12-24,uncommitted,stash_bridge,flat ECO,6.8,0.0,,0,0,,,"hold buffer at the output port kept: flat setup +6.8 ps, slice outputs 398.1 ps outside against 390, credit inputs 404.7; 8,370 hold cells; with the kept buffers made SLVT (t40a) flat setup +4.4 ps"
+t41,2026-12-24,8e66b79,stash_bridge,flat ECO,11.3,0.0,4.9,0,0,,,"hold buffers off credit inputs over budget down to 3 ps of flat hold, SLVT port buffer back at outputs whose chain came off: 18 port buffers, 9 credit inputs left over (402.4 ps); sign-off slack +9.898/+5.113 ps, electrical pass; the release run r06 layout differs (eco stages not idempotent on a development build)"
+r06,2026-12-24,8e66b79,both,release,11.9,0.0,-0.6,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 85 min, make exit 2 (flat timing): SIGNOFF PASS at both levels (28 and 29 checks), partition +5.938/+3.723 ps, top +10.372/+0.026 ps; flat FAIL func/mbist SS (credit inputs 396.3/390) and shift FF (hold -0.6 ps); scan, four-state, MBIST, power breakdown, mutant proofs and enable mutants pass; power 34.97 and 306.70 mW"
