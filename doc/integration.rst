@@ -98,19 +98,21 @@ of the mean of all main-clock registers at SS and FF (Specification,
 section 5). That mean is the block's clock insertion from the clk pin, to
 which the flit layer's and the mesh's clocks are balanced. It is given
 below, nominal and flat on the sign-off command's extraction of both
-levels, with the spread of the register arrivals (release run r04, whose
-figures equal those of release run r03).
+levels, with the offsets of the register groups (release run r06). The
+partitions' clock gates of release 1.4 put one more stage on the clock path
+of a gated register, and the insertion is 44.8 ps (SS) and 29.0 ps (FF)
+longer than in release 1.3 (496.6 and 329.8 ps, run r04); TT was not read
+in r06.
 
-======  =========  ===============  ===============================
-Corner  Insertion  Registers, ps    Groups from the insertion
-======  =========  ===============  ===============================
-SS      496.6 ps    484.9 to 520.1       -3.9 to +3.6 ps
-TT      390.1 ps    378.1 to 411.8       -3.7 to +2.5 ps
-FF      329.8 ps    317.4 to 351.4       -2.3 to +2.3 ps
-======  =========  ===============  ===============================
+======  =========  ===============================
+Corner  Insertion  Groups from the insertion
+======  =========  ===============================
+SS      541.4 ps   -4.0 to +4.5 ps
+FF      358.8 ps   -4.4 to +1.4 ps
+======  =========  ===============================
 
 ring_clk reaches its 125 registers at 506.3 ps (SS), 394.6 ps (TT) and
-330.5 ps (FF) from its pin, through the same multiplexer kind, and in shift
+330.5 ps (FF) from its pin (run r04), through the same multiplexer kind, and in shift
 mode scan_clk drives both trees from one pin.
 
 3 Reset sequencing
@@ -264,34 +266,58 @@ bumps to partition pins  2.0%   1.37%, worse rail     r04
 inside a partition       0.5%   0.33%, worse rail     r04
 =======================  =====  ====================  ===
 
-Sign-off reported 401.40 mW for the bridge and 46.70 mW for one partition
-at TT under the workload (release run r05). Each register file counts with
-an estimate of 1.2 mW (64x64) or 0.5 mW (32x46), because its view has no
-corner but typical and states no power or leakage. The table below splits
-these figures by the role of each cell, from the sign-off command's own
-per-instance power (runs/r05_power.txt). The registers' clock pins count
+Sign-off reported 306.70 mW for the bridge and 34.97 mW for one partition
+at TT under the workload (release run r06; 401.40 and 46.70 mW in release
+1.3). Each register file counts with the specification's estimate of
+1.2 mW (64x64) or 0.5 mW (32x46), 21.2 mW a partition, which the sign-off
+command adds because the project's run-time copies of the register file
+views carry no power tables. The kit's own typical views of both register
+files state a cell leakage of 128.9 uW each, 2.58 mW a partition and
+20.6 mW for the 160 macros. The estimate is taken to include that
+leakage, since it stands for the whole macro. The table below splits the
+figures by the role of each cell, from the sign-off command's own
+per-instance power (runs/r06_power.txt). The registers' clock pins count
 with the internal power that the registers draw with every other pin still.
 
 ==============================  ==============  ==================
 Role, TT                        Partition (mW)  Top's own (mW)
 ==============================  ==============  ==================
-clock tree cells                5.428           3.603
-clock gates                     0.018           0.304
-register clock pins             13.208          5.371
-registers, other pins           0.504           2.910
-logic                           2.020           1.161
-hold cells                      0.596           1.081
-repeaters and port buffers      3.662           13.307
-standard-cell leakage           0.041           0.046
-register files (estimate)       21.224          \-
-eight partitions                \-              373.613
-total (sign-off figure)         46.702          401.395
+clock tree cells                3.966           3.921
+clock gates                     0.295           0.302
+register clock pins             1.998           5.371
+registers, other pins           0.556           2.903
+logic                           2.579           1.290
+hold cells                      0.668           1.138
+repeaters and port buffers      3.664           11.935
+standard-cell leakage           0.024           0.047
+register files (estimate)       21.223          \-
+eight partitions                \-              279.791
+total (sign-off figure)         34.974          306.699
 ==============================  ==============  ==================
 
-The standard-cell leakage at SS (0.63 V, 100 C) is 296.2 uW a partition and
-333.7 uW for the top's own cells, 2,703 uW for the bridge. 281 of the
-partition's 7,856 register clock pins are behind a clock gate, open in 2.05%
-of the workload's cycles, and 746 of the top's 3,696, open in 45.2%.
+The partition's clock network (tree cells, gates and register clock pins)
+draws 6.26 mW, against 18.66 mW in release 1.3. 6,745 of its 7,856
+register clock pins are behind one of 437 inferred clock gates
+(Specification, section 5.1), and the gated banks open in the workload as
+listed below, from the activity of the sign-off command's power run. Each
+gate's GCLK net carries its own toggle count there, so the saving rests on
+the simulated netlist, not on an assumption.
+
+===================================  =====  =========  ======  ========
+Bank                                 Gates  Registers  Macros  Open
+===================================  =====  =========  ======  ========
+tracker entry addresses              288    4,416      0       0.05%
+capture register                     64     1,024      0       2.53%
+slice data register                  64     1,024      0       2.53%
+slice address, tag, way mask, alloc  28     272        0       1.3-3.2%
+quiet time counter                   1      9          0       6.78%
+register file clocks (instantiated)  4      0          20      3.76%
+===================================  =====  =========  ======  ========
+
+The standard-cell leakage at SS (0.63 V, 100 C) is 200.1 uW a partition and
+339.0 uW for the top's own cells, 1,940 uW for the bridge (296.2, 333.7 and
+2,703 uW in release 1.3). 746 of the top's 3,696 register clock pins are
+behind a clock gate, open in 45.1% of the workload's cycles.
 
 8 M6 tracks reserved for the top
 ================================
