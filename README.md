@@ -14,31 +14,47 @@ partition that holds 20 register-file macros (160 in all). The routed
 design has 335,112 cells (8 x 37,561 in the partitions and 34,624 at the
 top).
 
-![Top level, routed](doc/images/stash_bridge_routed.png)
+![Top level, routed (release run r06)](doc/images/stash_bridge_routed.png)
+
+The pictures in doc/images are drawn from the layouts of release run r06.
 
 ## Status
 
-Release 1.3 is built by `make -j2 signoff` from a clean checkout of commit
-e27ebc6 beside the locked limits and bench (run r05), and the sign-off
-command gives **SIGNOFF PASS at both levels** in it: the partition with 28
-checks and the top, with eight copies of that partition, with 29, the lock
-check included. Every one of the project's own scripts passes in the same
-run: the scan shift, four-state and MBIST simulations of the routed
-netlists, the mutant equivalence proofs, the power breakdown and **flat
-timing across both levels**, which meets every setup and hold path, every
-partition port budget and every clock arrival group in the func, shift and
-mbist modes at SS and FF. `make handoff` passes in the same checkout. Every
-slack of release 1.2.1 is kept to the digit.
+Release 1.4 is built by `make -j2 signoff` from a clean checkout of commit
+8e66b79 beside the locked limits and bench (run r06). The sign-off command
+gives **SIGNOFF PASS at both levels**: the partition with 28 checks and the
+top, with eight copies of that partition, with 29, the lock check
+included. The scan shift, four-state and MBIST simulations of the routed
+netlists, the mutant proofs, the clock gate enable mutants and the power
+breakdown pass. **Flat timing fails** in three of its six readings, so
+release 1.4 is not signed off by the project's own definition: the credit
+inputs take up to 396.3 ps outside the partition against their 390 ps
+budget in func and mbist at SS, although their paths keep 12.3 ps of flat
+setup, and one link input misses flat hold in shift mode at FF by 0.6 ps.
+Both stand in signoff/pending. Release 1.3 (commit e27ebc6, run r05)
+remains the last release that passes every check, and stays buildable from
+its tag. `make handoff` passes in the release checkout.
 
-Release 1.3 adds a threshold voltage recovery at the end of each level's
-layout (Constraints, section 2.2): data cells move to RVT, else LVT, where
-every path keeps a setup guard at SS, the top's chosen on flat timing of
-both levels with every partition budget 3 ps short. The standard-cell
-leakage at SS 100 C fell by 66% at the top's own cells and by 10% in the
-partition, and the SLVT share from 28.0% to 9.1% at the top. Hold fixes
-of the last stage try RVT first (Constraints, section 2.1). A power
-breakdown by role, threshold voltage and clock gate is made from each
-sign-off run (runs/r05_power.txt, Integration notes, section 7).
+Release 1.4 gates the clocks of the partition's register banks
+(Specification, section 5.1). The tracker's entry addresses are written one
+edge after their allocation from the issued-line registers, so that their
+write enables come from registers, and the capture and slice data
+registers load only after reads. Synthesis infers 437 LVT ICGx4 gates of up
+to 16 registers, which drive their registers without a buffer; 6,745 of the
+partition's 7,856 register clock pins are behind a gate. The partition
+draws 34.97 mW under the workload (46.70 mW in release 1.3), its clock
+network 6.26 mW (18.66 mW), and the bridge 306.70 mW (401.40 mW). The
+partition's threshold voltage recovery now includes its port paths
+(leakage at SS 100 C 200.1 uW, against 296.2 uW), and the power breakdown
+gives each gated bank's open share from the sign-off activity and the
+register files' leakage as the kit's views state it. The gates put one
+more stage on a gated register's clock path, the clock insertion grew by
+45 ps at SS, and the top closed with less margin than in release 1.3 (see
+the targets below and runs t39 to t41, p21).
+
+Release 1.3 added a threshold voltage recovery at the end of each level's
+layout (Constraints, section 2.2) and the power breakdown by role,
+threshold voltage and clock gate (runs r05, t38, p19).
 
 Release 1.2.1 changes only the top's last layout stage against release 1.2:
 the stage measures, flat at SS, the part outside the partition of every top
@@ -73,64 +89,59 @@ Release 1.2 changed the top against release 1.1 as follows:
   seen to refute three that are not (run e08), and the bist_done check is
   part of the partition's counted bench.
 
-Closed: specification, interface, design review, protocol models, reference
-model, RTL, testbench with its goals, constraints of both levels in all three
-modes, both floorplans, grids, scan, clock trees, routing with no overflow
-and no router violation, GDS and hand-off views of both levels, every check
-of the sign-off command at both levels, flat timing in every mode at SS and
-FF (slacks, partition budgets, clock arrivals), and CI, which passed in
-26.7 minutes from a fresh clone of commit 33186fb with an empty HOME beside
-the release run and `make handoff` (run ci05), against its aim of 30.
-A second CI run, on the records commit 47ef0ba with the machine otherwise
-idle, passed in 31.5 minutes (run ci06), over that aim; both runs build the
-same inputs, and why the second was slower was not traced.
+Closed in release 1.4 (run r06): specification with its clock gating
+section, design review findings 26 to 30, RTL with the gated banks, the
+fixed bench (48.01 GB/s, latency 9 and 4 cycles, MBIST 2,603 cycles),
+mutants and coverage at both levels, constraints of both levels in all
+three modes, both floorplans, grids, scan (136 chains intact), clock trees,
+routing with no router violation, GDS and hand-off views of both levels,
+every check of the sign-off command at both levels, the equivalence proofs,
+the power targets of release 1.4 and the power breakdown. Open: flat
+timing (below). CI is run on the release commit separately (runs.csv).
 
 Open and known limits (details in `runs/`):
 
-- hold buffers at the top: 3,148 against the release 1.3 target of 2,000.
-  The link inputs need 62.7 ps of data delay at FF on average, since the
-  timer gives an input delay with a reference pin no reconvergence credit,
-  which matches how chip integration times them (run t37). Delay cells
-  rebuilt from chains lost about 50 ps of setup a chain (t35); given to the
-  repair they stayed on the slice outputs and broke their budgets (t36);
-  removals before shrinks in the last stage saved 130 buffers but cost flat
-  hold and sign-off setup (t37);
-- the partition's leakage fell by 10% only, since its port paths keep their
-  masters so that its timing views keep every arc (run p19); no cell was
-  made smaller at either level;
-- clock power: the partition's clock network takes 18.7 mW of its 25.5 mW
-  standard-cell power. The tracker's entry address registers (4,416 of
-  7,856) are written under an existing per-entry enable but are not behind
-  a clock gate, and could save up to about 7.7 mW a partition. That change
-  needs the synthesis or RTL to gate them and the locked bench, mutants and
-  coverage run again, and was not made;
-- CI's time: 28.2 minutes with the machine otherwise idle (run ci08),
-  within the aim of 30, and 35.6 minutes beside the release run (run ci07).
-  By stage (.ci/stage compare), the difference lies in the top's layout
-  (1,038 against 1,371 s), the partition's routing and routed sign-off and
-  the mutants, all slowed by the release run's load;
+- flat timing on the gated partitions (signoff/pending): the credit inputs
+  take up to 396.3 ps outside the partition against 390 ps with only an
+  SLVT input buffer and the wire left on most of them, and one link input
+  misses flat hold in shift mode at FF by 0.6 ps (run r06). Four attempts
+  (runs t39 to t41, p21) brought the credit inputs from 14 to 6.3 ps over;
+  a shallower partition tree did not help, and the cause of the rest is not
+  settled;
+- the top's margins of release 1.3 are not kept: sign-off setup +10.4 ps
+  and hold +0.026 ps against the targets of +15.0 and +1.0, flat setup
+  +11.9 ps against +15.0, the top's own leakage at SS 339.0 uW against
+  333.7, its SLVT share 9.8% against 9.1%, and 4,983 hold cells against
+  3,148 (1,766 link inputs, 1,416 slice outputs, 1,063 top logic, 534
+  occupancy). The top's last stage was tuned on partitions whose clock
+  arrived 45 ps earlier;
+- one mutant of the clock gate enables survives the bench: with the slice
+  data register's enable left without the BIST compare term, no run reads
+  slice_data during MBIST (tools/mutants, listed as surviving; the bench is
+  held fixed);
+- a read cut short by a reset leaves the previous line's data in the
+  capture register, which no valid output carries (Specification, section
+  5.1);
+- no cell was made smaller at either level;
 - the sign-off command's DRC samples the top's windows, and its LVS traces
   metal and vias to the cells' pins and the partitions' abstracts, since
   ASAP7 has no LVS deck; the register files have typical timing views only,
   so their paths, power and drop are estimates;
 - the far slice's register files lead its registers by 16.2 ps at SS and
-  12.4 ps at FF, below the about 20 ps estimated in Specification, section
-  11; sign-off meets their hold and read setup (run c13);
-- the top's clock skew figure (50.0 ps, within limits) is set by the lockup
-  latches, which sign-off times on their falling edge; on the rising edge
-  they lie within the registers' spread (run c14);
+  12.4 ps at FF (run c13), not measured again on the gated partition;
+- the top's clock skew figure is set by the lockup latches, which sign-off
+  times on their falling edge (run c14);
 - the proof of the rtl/sp_head.sv line 93 mutant holds under dispatch's
   limit of 32 queued lines per slice, which a proof wrapper states and which
   is not itself proved;
-- the removal-cost estimate of input hold buffers was off by up to 23 ps on
-  one development layout (runs t32, t33), not traced; the release layouts
-  meet flat hold.
+- CI's time: 28.2 minutes with the machine otherwise idle on release 1.3
+  (run ci08); release 1.4 adds the enable mutants (about 40 s).
 
 RTL: the RTL was frozen at commit c65c21a. Two changes followed, each with a
 reason: commit 0ec8868 holds the row throttle's compare until the main reset
 reaches the row (a failing gate-level run), and commit 71ea2a7 gives each row
 a station of its own (the flat delay terms of run c12, reviewed as findings
-17 to 21 of the Design review). Releases 1.2, 1.2.1 and 1.3 change no RTL.
+17 to 21 of the Design review). Releases 1.2, 1.2.1 and 1.3 change no RTL. Release 1.4 changes the partition's tracker, output stage, slice and BIST engine for clock gating (commit b8550e2), with the bench held fixed.
 
 ## Releases
 
@@ -141,41 +152,45 @@ a station of its own (the flat delay terms of run c12, reviewed as findings
 | 1.2 | d9156d8 (its records tagged v1.2) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails on one credit input's budget (391.1 ps against 390); all slacks and clock arrivals met | r03 |
 | 1.2.1 | 33186fb (its records tagged v1.2.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes: every slack, budget and clock arrival group in all modes at SS and FF | r04 |
 | 1.3 | e27ebc6 (its records tagged v1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes, slacks equal to release 1.2.1 | r05 |
+| 1.4 | 8e66b79 (its records tagged v1.4) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: credit inputs 396.3 ps against 390, one shift hold path -0.6 ps at FF; every other slack, budget and clock arrival met | r06 |
 
 ## Targets and results
 
-The table compares the specification's targets with the release run r05,
+The table compares the specification's targets with the release run r06,
 made by `make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit e27ebc6. Where a figure is unchanged from run r04 it names r04. Each other figure names its run; the runs are recorded in
+of commit 8e66b79. Where a figure was not measured again it names its
+earlier run (r04, r05). Each other figure names its run; the runs are recorded in
 `runs/` (runs.csv and one record a run).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func and mbist, 666.7 ps | slack >= 0 | partition +5.3 ps, top +17.7 ps | r05 |
-| hold at SS and FF, every mode | slack >= 0 | partition +1.2 ps (FF), top +6.9 ps | r05 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0 | setup +16.4 ps, hold +6.7 ps (shift, FF) | r05 (flat timing) |
-| partition budgets outside, flat | within each group's budget | credit inputs 386.4/390 (391.1 in release 1.2), spine inputs 317.0/333 (298.2 in r04), spine outputs 154.3/333, slice outputs 380.4/390, scan 319.5 and 325.9/460 | r05 (flat timing) |
-| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -3.9 to +3.6 ps (SS), -2.3 to +2.3 ps (FF); insertion 496.6 ps SS, 390.1 ps TT, 329.8 ps FF | r04 (flat timing) |
+| setup at SS, func and mbist, 666.7 ps | slack >= 0; release 1.4: partition at least +5.0 ps, top at least +15.0 ps | partition +5.9 ps, top **+10.4 ps (missed)** (+5.3 and +17.7 in r05) | r06 |
+| hold at SS and FF, every mode | slack >= 0; release 1.4: at least +1.0 ps | partition +3.7 ps (FF), top **+0.026 ps (missed)** | r06 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0; release 1.4: setup at least +15.0 ps, hold at least +1.0 ps | **missed**: setup +11.9 ps, hold -0.6 ps (shift, FF, one link input) | r06 (flat timing) |
+| partition budgets outside, flat | within each group's budget | credit inputs **396.3/390 (missed)**, spine inputs 326.0/333, spine outputs 251.2/333, slice outputs 376.5/390, scan 321.3 and 326.8/460 | r06 (flat timing) |
+| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -4.0 to +4.5 ps (SS), -4.4 to +1.4 ps (FF); insertion 541.4 ps SS, 358.8 ps FF | r06 (flat timing) |
 | ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r04 |
-| SLVT share of cells | at most 35%; release 1.3: top at most 18%, partition no higher than 10.1% | partition 8.6%, top 9.1% (10.1% and 28.0% in r04) | r05 (checks/vt_share.py) |
-| workload power at TT | release 1.3: no higher than r04 | partition 46.70 mW, top 401.40 mW (46.72 and 402.03 in r04) | r05 |
-| standard-cell leakage at SS 100 C | release 1.3: top 35% below r04, partition below r04 | top's own cells 333.7 uW (-66.0%, 981.0 in r04), partition 296.2 uW (-10.1%), top with its partitions 2,703 uW (-25.3%) | r05 (power breakdown) |
+| SLVT share of cells | at most 35%; release 1.4: no higher than r05 (partition 8.6%, top 9.1%) | partition 5.6%, top **9.8% (missed)** | r06 (checks/vt_share.py) |
+| workload power at TT | release 1.4: partition at most 41.0 mW, top at most 357.0 mW, top's own cells no higher than 27.8 mW | partition 34.97 mW, top 306.70 mW, top's own cells 26.91 mW (46.70, 401.40 and 27.78 in r05) | r06 |
+| clock network power, partition | release 1.4: at most 12.0 mW | 6.26 mW (18.66 in r05): tree cells 3.97, gates 0.30, register clock pins 2.00 | r06 (power breakdown) |
+| gated register clock pins, partition | release 1.4: report | 6,745 of 7,856 (85.9%), open in 0.89% of cycles on average (281 in r05) | r06 (power breakdown) |
+| standard-cell leakage at SS 100 C | release 1.4: partition at most 280 uW, top's own cells no higher than r05 | partition 200.1 uW (296.2 in r05), top's own cells **339.0 uW (missed, 333.7 in r05)**, bridge 1,940 uW (2,703) | r06 (power breakdown) |
 | static drop, partition share | at most 0.5% | 0.33% | r04 |
 | static drop, top share | at most 2.0% | 1.37% | r04 |
-| ingress to slice port | at most 10 cycles | 9 | r04 (bench, latency run) |
+| ingress to slice port | at most 10 cycles | 9 | r06 (bench, latency run) |
 | occupancy loop | at most 8 cycles | 4 | r04 (bench, latency run) |
-| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r04 (bench, workload run) |
+| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r06 (bench, workload run) |
 | one hot slice | at least 47.5 GB/s | 48.0 GB/s | r04 (bench, hot_slice run) |
 | partition utilization | 62% | 61.6% | r04 |
 | partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r04 |
 | channels between rows | at most 10 um | 8.64 um | r04 |
-| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top (7 lockup latches, one at each change of clock branch or domain), all 136 shifted intact | r04 (scan shift) |
-| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r04 (MBIST) |
-| clock skew at the registers | sign-off limits | partition 30.1 ps, top 50.0 ps (port skew 28.4 ps) | r04 |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 by its own bench and 20 of 20, top 28 of 30 and 20 of 20; the three survivors proved equivalent | r04, e08 |
+| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top, all 136 shifted intact | r06 (scan shift) |
+| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r06 (MBIST) |
+| clock skew at the registers | sign-off limits | partition 23.1 ps (port skew 13.9 ps), latency 254.3 ps; top within limits | r06 (partition), r04 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass at both levels with the same three survivors, proved equivalent (6 of 6 proofs); 7 of 8 clock gate enable mutants caught, slice_data_bist surviving as listed | r06, tools/mutants |
 | cells | about 300,000 and 160 macros | 335,112 placed (8 x 37,561 and 34,624 at the top), 160 macros | r04 |
-| hold buffers at the top | release 1.3: at most 2,000 | **missed**: 3,148 (1,551 link inputs, 1,037 top logic, 363 occupancy, 76 credit, 121 others) after three attempts | r05 (hold_cells.py), t35 to t37 |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r05 |
+| hold buffers at the top | release 1.3: at most 2,000; release 1.4: no more than 3,148 | **missed**: 4,983 (1,766 link inputs, 1,416 slice outputs, 1,063 top logic, 534 occupancy, 104 credit, 100 others) | r06 (hold_cells.py), t35 to t41 |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r06 |
 
 ## Repository
 
@@ -205,7 +220,7 @@ SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | what CI runs: reference model and check tests, lock, design, bench, mutants and coverage at both levels, both levels from RTL through routing, ECO and the repair against flat timing, early sign-off, floorplan and SLVT checks, slack and routing sign-off of the routed layouts, equivalence proofs |
 | `make route` | both levels from RTL to the routed, repaired GDS |
-| `make -j2 signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks: scan shift, four-state and MBIST netlist simulations, flat timing and the mutant equivalence proofs |
+| `make -j2 signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv) and the project's own checks: scan shift, four-state and MBIST netlist simulations, flat timing, the power breakdown, the mutant equivalence proofs and the clock gate enable mutants |
 | `make mutant-proofs` | the three surviving mutants proved equivalent to the RTL, and three neighbours refuted |
 | `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the sign-off mode SDC and stand-alone mode SDC written by the timer, manifest), read back into the timer and the layout viewer, and the same check seen to fail on a partition copy with a LEF without one pin, a stand-alone SDC that sources a file and one without its clock |
 | `make model` | the protocol models (Debian package rumur; outside CI) |
