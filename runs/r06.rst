@@ -10,7 +10,10 @@ the locked limits and bench, 85 minutes (06:10 to 07:35 UTC), make exit 2:
 flat timing failed, so make stopped before the mutant proofs, which were
 then run in the same clone (``make -f tools/mutants.mk mutant-proofs
 enable-mutants``: 6 of 6 proofs, 8 of 8 enable mutants as expected).
-``make handoff`` was run in the same clone afterwards.
+``make handoff`` was run in the same clone afterwards and passes: both
+levels read back at SS, TT and FF in func, shift and mbist with their
+stand-alone constraints, 36 files in the manifest, and its check fails as
+it must on a partition with a bad abstract and bad constraints.
 
 Result
 ======
