@@ -11,8 +11,9 @@ stashes non-allocating, and a register ring on its own clock holds the
 configuration. The block is built in ASAP7 at 1.5 GHz with memory BIST and
 full scan, as a top level with its spine and eight copies of one hardened
 partition that holds 20 register-file macros (160 in all). The routed
-design has 335,112 cells (8 x 37,561 in the partitions and 34,624 at the
-top).
+design has 280,264 cells in release 1.4 (8 x 30,698 in the partitions and
+34,680 at the top), against 335,112 in release 1.3: the clock gates took the
+enable multiplexers of 6,464 registers.
 
 ![Top level, routed (release run r06)](doc/images/stash_bridge_routed.png)
 
@@ -181,14 +182,14 @@ earlier run (r04, r05). Each other figure names its run; the runs are recorded i
 | occupancy loop | at most 8 cycles | 4 | r04 (bench, latency run) |
 | sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r06 (bench, workload run) |
 | one hot slice | at least 47.5 GB/s | 48.0 GB/s | r04 (bench, hot_slice run) |
-| partition utilization | 62% | 61.6% | r04 |
+| partition utilization | 62% | 60.1%, fewer cells on the same outline (61.6% in r04) | r06 |
 | partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r04 |
 | channels between rows | at most 10 um | 8.64 um | r04 |
 | scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top, all 136 shifted intact | r06 (scan shift) |
 | MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r06 (MBIST) |
 | clock skew at the registers | sign-off limits | partition 23.1 ps (port skew 13.9 ps), latency 254.3 ps; top within limits | r06 (partition), r04 |
 | mutants caught | 26 of 30, 14 of 20 in control | pass at both levels with the same three survivors, proved equivalent (6 of 6 proofs); 7 of 8 clock gate enable mutants caught, slice_data_bist surviving as listed | r06, tools/mutants |
-| cells | about 300,000 and 160 macros | 335,112 placed (8 x 37,561 and 34,624 at the top), 160 macros | r04 |
+| cells | about 300,000 and 160 macros (an estimate) | 280,264 placed (8 x 30,698 and 34,680 at the top), 160 macros (335,112 in r04) | r06 |
 | hold buffers at the top | release 1.3: at most 2,000; release 1.4: no more than 3,148 | **missed**: 4,983 (1,766 link inputs, 1,416 slice outputs, 1,063 top logic, 534 occupancy, 104 credit, 100 others) | r06 (hold_cells.py), t35 to t41 |
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels | r06 |
 
