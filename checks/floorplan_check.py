@@ -448,7 +448,7 @@ def check_chains(layout, level):
                 return ("LATCH", component)
         for component, pin in loads:
             master = layout.components.get(component, ("", None))[0]
-            if master.startswith(("BUF", "HB", "INV")) and pin == "A" and component not in seen:
+            if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A" and component not in seen:
                 seen.add(component)
                 out = pin_net.get((component, "Y"))
                 if out:
