@@ -98,7 +98,10 @@ three modes, both floorplans, grids, scan (136 chains intact), clock trees,
 routing with no router violation, GDS and hand-off views of both levels,
 every check of the sign-off command at both levels, the equivalence proofs,
 the power targets of release 1.4 and the power breakdown. Open: flat
-timing (below). CI is run on the release commit separately (runs.csv).
+timing (below). CI on the release commit failed in the floorplan check,
+whose chain tracing stopped at a CKINV cell that the new netlist puts on a
+scan path (run ci09, the scan shift simulation shifts every chain intact);
+with the check fixed (commit 301ffd5) CI is run again (runs.csv, ci10).
 
 Open and known limits (details in `runs/`):
 
@@ -136,7 +139,9 @@ Open and known limits (details in `runs/`):
   limit of 32 queued lines per slice, which a proof wrapper states and which
   is not itself proved;
 - CI's time: 28.2 minutes with the machine otherwise idle on release 1.3
-  (run ci08); release 1.4 adds the enable mutants (about 40 s).
+  (run ci08); on release 1.4 it reached the floorplan check after 21.4
+  minutes and ended at 25.9 (run ci09), and adds the enable mutants (about
+  40 s).
 
 RTL: the RTL was frozen at commit c65c21a. Two changes followed, each with a
 reason: commit 0ec8868 holds the row throttle's compare until the main reset
