@@ -100,3 +100,4 @@ t40,2026-12-24,uncommitted,stash_bridge,flat ECO,6.8,0.0,,0,0,,,"hold buffer at 
 t41,2026-12-24,8e66b79,stash_bridge,flat ECO,11.3,0.0,4.9,0,0,,,"hold buffers off credit inputs over budget down to 3 ps of flat hold, SLVT port buffer back at outputs whose chain came off: 18 port buffers, 9 credit inputs left over (402.4 ps); sign-off slack +9.898/+5.113 ps, electrical pass; the release run r06 layout differs (eco stages not idempotent on a development build)"
 r06,2026-12-24,8e66b79,both,release,11.9,0.0,-0.6,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 85 min, make exit 2 (flat timing): SIGNOFF PASS at both levels (28 and 29 checks), partition +5.938/+3.723 ps, top +10.372/+0.026 ps; flat FAIL func/mbist SS (credit inputs 396.3/390) and shift FF (hold -0.6 ps); scan, four-state, MBIST, power breakdown, mutant proofs and enable mutants pass; power 34.97 and 306.70 mW"
 ci09,2026-12-24,8e66b79,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone of the release commit with an empty HOME, the machine otherwise idle: FAIL after 1,555 s in the floorplan check, which stopped chain 6 at a CKINVDCx16 on the issued-line register's output (410 flops, 81 flops in no chain) while the scan shift simulation shifts all 16 chains intact; every other stage passed; the check was fixed in 301ffd5"
+ci10,2026-12-24,301ffd5,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle, on the release layout with the floorplan check fixed: pass in 1,581 s (26.4 min), within the 30-minute aim"

@@ -101,7 +101,7 @@ the power targets of release 1.4 and the power breakdown. Open: flat
 timing (below). CI on the release commit failed in the floorplan check,
 whose chain tracing stopped at a CKINV cell that the new netlist puts on a
 scan path (run ci09, the scan shift simulation shifts every chain intact);
-with the check fixed (commit 301ffd5) CI is run again (runs.csv, ci10).
+with the check fixed (commit 301ffd5) CI passes in 26.4 minutes from a fresh clone with an empty HOME, the machine otherwise idle (run ci10), within its aim of 30.
 
 Open and known limits (details in `runs/`):
 
