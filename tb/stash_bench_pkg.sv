@@ -159,9 +159,12 @@ package stash_bench_pkg;
     logic [15:0] status_mask;
   } ring_request_t;
 
+  // An optional word was taken around a ring reset and may be lost
   typedef struct {
     logic [31:0] word;
     logic [31:0] mask;
+    bit          optional;
+    int          ring_cycle;
   } ring_expect_t;
 
   // ==========================================================================

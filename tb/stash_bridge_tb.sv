@@ -51,10 +51,13 @@ module stash_bridge_tb;
   logic [135:0]                scan_in;
   logic [135:0]                scan_out;
 
-  // The flit layer's sender shares rst_n, so its valid drops with the reset
+  // The flit layer's sender shares rst_n, so its valid drops with the
+  // reset. A synchronous sender holds its valid until the edge that samples
+  // rst_n low.
   logic                        link_valid_q;
+  bit                          sender_synchronous;
 
-  assign link_valid = link_valid_q & rst_n;
+  assign link_valid = link_valid_q & (rst_n | sender_synchronous);
 
   stash_bridge dut (
     .clk                (clk),
@@ -230,8 +233,9 @@ module stash_bridge_tb;
   event main_rise;
   event ring_rise;
 
-  // rst_n as the bridge's registers saw it at the last edge
+  // rst_n and ring_rst_n as the bridge's registers saw them at the last edge
   bit rst_n_at_edge;
+  bit ring_rst_n_at_edge;
 
   always @(posedge clk) begin
     if (!test_mode) begin
@@ -242,14 +246,17 @@ module stash_bridge_tb;
   end
 
   always @(posedge ring_clk) begin
-    if (!test_mode)
+    if (!test_mode) begin
+      ring_rst_n_at_edge <= ring_rst_n;
       -> ring_rise;
+    end
   end
 
   always @(posedge scan_clk) begin
     if (test_mode) begin
-      cycle         <= cycle + 1;
-      rst_n_at_edge <= rst_n;
+      cycle              <= cycle + 1;
+      rst_n_at_edge      <= rst_n;
+      ring_rst_n_at_edge <= ring_rst_n;
       -> main_rise;
       -> ring_rise;
     end
@@ -328,6 +335,10 @@ module stash_bridge_tb;
 
   // Main reset
   bit in_main_reset;
+  bit strict_pairs;
+  int reset_edge_lines;
+  int intact_from_serial;
+  int intact_lines;
   int reset_fall_cycle;
   int reset_rise_cycle;
   bit rise_edge_pending;
@@ -374,6 +385,10 @@ module stash_bridge_tb;
   int            ring_reset_cycles;
   int            ring_release_cycle;
   int            ring_accept_cycle;
+  int            ring_high_edges;
+  logic [31:0]   ring_last_word;
+  int            ring_optional_sent;
+  int            ring_optional_lost;
 
   // ==========================================================================
   // Link driver and the bridge's pairing of beats
@@ -471,11 +486,14 @@ module stash_bridge_tb;
 
   function automatic void drive_link();
     line_t line;
+    bit    restart;
 
     // The sender is reset with rst_n and restarts with the low half. Its
-    // reset is released through its own two-flop synchronizer.
-    if (!rst_n || sender_reset > 0) begin
-      sender_reset  = rst_n ? sender_reset - 1 : 2;
+    // reset is released through its own two-flop synchronizer, or, for a
+    // synchronous sender, at the first edge that samples rst_n high.
+    restart = sender_synchronous ? !rst_n_at_edge : (!rst_n || sender_reset > 0);
+    if (restart) begin
+      sender_reset  = sender_synchronous ? 0 : (rst_n ? sender_reset - 1 : 2);
       link_valid_q  = 1'b0;
       link_second   = 1'b0;
       link_gap_left = 0;
@@ -684,6 +702,9 @@ module stash_bridge_tb;
                cycle, cycle - reset_rise_edge, s, FIRST_WRITE_EDGES + row_delay(s));
     end
 
+    if (strict_pairs && cycle >= reset_fall_cycle && cycle < reset_fall_cycle + RESET_REACH)
+      reset_edge_lines++;
+
     if (line.first_after_reset) begin
       first_lines_checked++;
       first_line_way   = way;
@@ -746,6 +767,8 @@ module stash_bridge_tb;
     if (current_line[s].serial >= 0 && data != current_line[s].data1)
       report_error($sformatf("slice %0d: line %h beat 1 data %h, expected %h",
                              s, addr, data[63:0], current_line[s].data1[63:0]));
+    else if (current_line[s].serial >= intact_from_serial)
+      intact_lines++;
 
     in_line[s] = 1'b0;
     lines_delivered++;
@@ -807,6 +830,9 @@ module stash_bridge_tb;
         if (!in_reset_window)
           report_error($sformatf("slice %0d: beat 1 of line %h not on the cycle after beat 0",
                                  s, current_line[s].addr));
+        else
+          report_error($sformatf("slice %0d: beat 1 of line %h not on the cycle after beat 0, %0d cycles after rst_n fell (rst_n %0d)",
+                                 s, current_line[s].addr, cycle - reset_fall_cycle, rst_n));
         in_line[s] = 1'b0;
       end
     end
@@ -1007,18 +1033,20 @@ module stash_bridge_tb;
 
   function automatic void track_ring_reset();
     if (!ring_rst_n && !in_ring_reset) begin
+      // Words inside the station may be lost or may still leave
       in_ring_reset     = 1'b1;
       ring_reset_cycles = 0;
       reg_way_mask      = WAY_MASK_DEFAULT;
       reg_threshold     = THRESHOLD_DEFAULT;
+      foreach (ring_expected[i])
+        ring_expected[i].optional = 1'b1;
     end else if (ring_rst_n && in_ring_reset) begin
-      // Words inside the station are lost, a write taken as the reset began
-      // among them, and the defaults go to the main side
+      // A write taken as the reset began is lost, and the defaults go to
+      // the main side
       in_ring_reset      = 1'b0;
       ring_release_cycle = ring_cycle;
       reg_way_mask       = WAY_MASK_DEFAULT;
       reg_threshold      = THRESHOLD_DEFAULT;
-      ring_expected.delete();
       config_change(way_spans, WAY_MASK_DEFAULT, cycle);
       config_change(threshold_spans, THRESHOLD_DEFAULT, cycle);
     end
@@ -1026,18 +1054,27 @@ module stash_bridge_tb;
       ring_reset_cycles++;
   endfunction
 
-  function automatic void ring_accept(ring_request_t request);
+  // A word taken at an edge that samples ring_rst_n low, or held as the
+  // pin falls, is optional. Its write is undone by the reset, though the
+  // value may reach the main side for a while. A register read while the
+  // station may still be in reset, up to two edges after the pin rises, is
+  // checked by a later read instead.
+  function automatic void ring_accept(ring_request_t request, bit optional);
     logic [1:0]   kind;
     logic [5:0]   hop;
     logic [7:0]   register;
     logic [15:0]  data;
     logic [15:0]  value;
+    bit           unsettled;
     ring_expect_t expect_word;
 
     {kind, hop, register, data} = request.word;
-    ring_accept_cycle = ring_cycle;
-    expect_word.mask  = '1;
-    expect_word.word  = request.word;
+    ring_accept_cycle      = ring_cycle;
+    expect_word.mask       = '1;
+    expect_word.word       = request.word;
+    expect_word.optional   = optional;
+    expect_word.ring_cycle = ring_cycle;
+    unsettled              = optional || ring_high_edges <= 2;
 
     if ((kind == KIND_WRITE || kind == KIND_READ) && hop != 0) begin
       expect_word.word = ring_word(kind, hop - 6'd1, register, data);
@@ -1046,17 +1083,31 @@ module stash_bridge_tb;
       case (register)
         REG_WAY_MASK: begin
           if (kind == KIND_WRITE) begin
-            reg_way_mask = data;
-            config_change(way_spans, data, cycle);
+            value = data;
+            config_change(way_spans, value, cycle);
+            if (optional)
+              config_change(way_spans, reg_way_mask, cycle);
+            else
+              reg_way_mask = value;
+          end else begin
+            value = reg_way_mask;
+            if (unsettled)
+              expect_word.mask[15:0] = '0;
           end
-          value = reg_way_mask;
         end
         REG_THRESHOLD: begin
           if (kind == KIND_WRITE) begin
-            reg_threshold = {10'd0, data[5:0]};
-            config_change(threshold_spans, reg_threshold, cycle);
+            value = {10'd0, data[5:0]};
+            config_change(threshold_spans, value, cycle);
+            if (optional)
+              config_change(threshold_spans, reg_threshold, cycle);
+            else
+              reg_threshold = value;
+          end else begin
+            value = reg_threshold;
+            if (unsettled)
+              expect_word.mask[15:0] = '0;
           end
-          value = reg_threshold;
         end
         REG_STATUS: begin
           value                  = request.status_value;
@@ -1074,16 +1125,57 @@ module stash_bridge_tb;
     ring_expected.push_back(expect_word);
   endfunction
 
+  function automatic bit ring_matches(logic [31:0] word, ring_expect_t expect_word);
+    return (word & expect_word.mask) === (expect_word.word & expect_word.mask);
+  endfunction
+
+  // A word on ring_out is the oldest word owed, or a later one when every
+  // word before it is optional. A word owed that a later word overtakes was
+  // lost.
   function automatic void ring_take(logic [31:0] word);
-    ring_expect_t expect_word;
+    int match;
+    int owed;
+    ring_last_word = word;
     if (ring_expected.size() == 0) begin
       if (!in_ring_reset)
         report_error($sformatf("ring: word %h sent with none expected", word));
       return;
     end
-    expect_word = ring_expected.pop_front();
-    if ((word & expect_word.mask) !== (expect_word.word & expect_word.mask))
-      report_error($sformatf("ring: word %h, expected %h (mask %h)", word, expect_word.word, expect_word.mask));
+
+    match = -1;
+    owed  = -1;
+    foreach (ring_expected[i]) begin
+      if (match < 0 && ring_matches(word, ring_expected[i]))
+        match = i;
+      if (owed < 0 && !ring_expected[i].optional)
+        owed = i;
+    end
+
+    if (match < 0) begin
+      if (owed < 0) begin
+        report_error($sformatf("ring: word %h is none of the %0d words the station may hold across the ring reset",
+                               word, ring_expected.size()));
+        return;
+      end
+      report_error($sformatf("ring: word %h, expected %h (mask %h)", word, ring_expected[owed].word,
+                             ring_expected[owed].mask));
+      match = owed;
+    end else if (owed >= 0 && owed < match) begin
+      for (int i = owed; i < match; i++)
+        if (!ring_expected[i].optional)
+          report_error($sformatf("ring: no word on ring_out for the word taken at ring cycle %0d (expected %h)",
+                                 ring_expected[i].ring_cycle, ring_expected[i].word));
+    end
+
+    for (int i = 0; i <= match; i++) begin
+      if (ring_expected[0].optional) begin
+        if (i == match)
+          ring_optional_sent++;
+        else
+          ring_optional_lost++;
+      end
+      void'(ring_expected.pop_front());
+    end
   endfunction
 
   function automatic void check_ring_outputs();
@@ -1103,10 +1195,14 @@ module stash_bridge_tb;
     if (!bench_started)
       return;
     ring_cycle++;
+    if (!ring_rst_n_at_edge)
+      ring_high_edges = 0;
+    else if (ring_high_edges < NEVER)
+      ring_high_edges++;
     track_ring_reset();
 
     if (ring_in_valid && ring_in_ready_seen === 1'b1) begin
-      ring_accept(ring_requests.pop_front());
+      ring_accept(ring_requests.pop_front(), !ring_rst_n_at_edge || in_ring_reset);
       ring_in_valid = 1'b0;
     end
     if (ring_out_valid_seen === 1'b1 && ring_out_ready)
@@ -1182,19 +1278,39 @@ module stash_bridge_tb;
     ring_send(ring_word(KIND_READ, 6'd0, REG_STATUS, 16'h0), value, mask);
   endtask
 
+  function automatic int ring_words_owed();
+    int owed;
+    owed = 0;
+    foreach (ring_expected[i])
+      if (!ring_expected[i].optional)
+        owed++;
+    return owed;
+  endfunction
+
   task automatic ring_wait_idle();
     int waited;
     waited = 0;
-    while (ring_requests.size() > 0 || ring_expected.size() > 0 || ring_in_valid) begin
+    while (ring_requests.size() > 0 || ring_words_owed() > 0 || ring_in_valid) begin
       @(ring_rise);
       waited++;
       if (waited > 400) begin
         report_error($sformatf("ring: %0d words not sent and %0d responses missing",
-                               ring_requests.size(), ring_expected.size()));
+                               ring_requests.size(), ring_words_owed()));
+        foreach (ring_expected[i])
+          if (!ring_expected[i].optional)
+            report_error($sformatf("ring: no word on ring_out for the word taken at ring cycle %0d (expected %h)",
+                                   ring_expected[i].ring_cycle, ring_expected[i].word));
         ring_requests.delete();
         ring_expected.delete();
         return;
       end
+    end
+
+    // Optional words still owed are lost once the station has had time to pass them
+    if (ring_expected.size() > 0) begin
+      wait_ring_cycles(4);
+      ring_optional_lost += ring_expected.size();
+      ring_expected.delete();
     end
   endtask
 
@@ -1255,6 +1371,17 @@ module stash_bridge_tb;
   function automatic void send_slice_lines(int count, int slice);
     for (int i = 0; i < count; i++)
       send_line(make_line(address_for_slice(slice)));
+  endfunction
+
+  // A line to every slice after a reset passes over the lines the reset
+  // dropped, so that the scoreboard can drain
+  function automatic void send_line_every_slice();
+    int order[SLICES];
+    foreach (order[s])
+      order[s] = s;
+    order.shuffle();
+    foreach (order[s])
+      send_slice_lines(1, order[s]);
   endfunction
 
   // Send the oldest credit owed for a tag at exactly the given cycle
@@ -1359,6 +1486,19 @@ module stash_bridge_tb;
     #(low_ns);
     rst_n = 1'b1;
   endtask
+
+  // rst_n falls phase periods after a clk edge and is low for periods
+  task automatic main_reset_at(real phase, real periods);
+    @(main_rise);
+    #(period_ns * phase);
+    rst_n = 1'b0;
+    #(period_ns * periods);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic string pulse_text(string pin, real periods, real phase);
+    return $sformatf("%s low for %0.2f periods from %0.2f of a period after an edge", pin, periods, phase);
+  endfunction
 
   task automatic power_on();
     rst_n      = 1'b0;
@@ -1965,6 +2105,185 @@ module stash_bridge_tb;
   endtask
 
   // ==========================================================================
+  // Shortest reset pulses
+  // ==========================================================================
+
+  // link_ready is low from the third clk edge after rst_n falls, before the
+  // port checks of the stretched reset take over
+  task automatic check_link_ready_low(string pulse);
+    @(negedge rst_n);
+    for (int count = 1; count <= 6; count++) begin
+      @(main_rise);
+      #(period_ns * 0.75);
+      if (count >= 3 && link_ready !== 1'b0)
+        report_error($sformatf("link_ready %0d after clk edge %0d of the main reset (%s), expected 0 from edge 3",
+                               link_ready, count, pulse));
+    end
+  endtask
+
+  // Shortest rst_n pulses at one beat per cycle. The sender forgets its
+  // state at each edge that samples rst_n low and offers beat 0 in the
+  // first cycle after the first edge that samples it high. Every beat taken
+  // after the rise reaches its slice in its own line, and pair_error stays 0.
+  task automatic link_short_resets();
+    real   phases [6];
+    real   lengths[6];
+    string pulse;
+    int    beats;
+    phases  = '{0.10, 0.37, 0.80, 0.05, 0.37, 0.80};
+    lengths = '{2.05, 2.10, 2.05, 2.85, 2.50, 2.10};
+    sender_synchronous = 1'b1;
+    foreach (phases[k]) begin
+      pulse = pulse_text("rst_n", lengths[k], phases[k]);
+      send_random_lines(48, -1);
+      wait_cycles(30);
+      fork
+        begin
+          main_reset_at(phases[k], lengths[k]);
+          intact_from_serial = serial_next;
+          intact_lines       = 0;
+          beats              = beats_accepted;
+          @(main_rise);
+          #(period_ns * 0.75);
+          if (link_valid !== 1'b1)
+            report_error($sformatf("link sender idle in the first cycle after rst_n rose (%s)", pulse));
+        end
+        check_link_ready_low(pulse);
+      join
+      send_line_every_slice();
+      wait_link_ready(3000);
+      drain(1500);
+      beats = beats_accepted - beats;
+      if (intact_lines != beats / 2)
+        report_error($sformatf("%s: %0d beats taken after rst_n rose, %0d of their %0d lines delivered intact",
+                               pulse, beats, intact_lines, beats / 2));
+      intact_from_serial = NEVER;
+
+      // The read checks cfg_valid, and pair_error is judged here
+      ring_read_status(16'h0002, 16'h0002);
+      ring_wait_idle();
+      if (ring_last_word[0] !== 1'b0)
+        report_error($sformatf("pair_error set in STATUS (%h) after %s", ring_last_word[15:0], pulse));
+    end
+    sender_synchronous = 1'b0;
+    $display("%0d short rst_n pulses with the link sender restarting at the first edge with rst_n high",
+             $size(phases));
+  endtask
+
+  task automatic keep_link_busy();
+    if (link_queue.size() < 8)
+      send_random_lines(16, -1);
+    next_cycle();
+  endtask
+
+  // rst_n low for 2, 3 and 4 clk periods in full traffic. From the second
+  // pulse on, rst_n falls 2 or 3 cycles after the first slice write that
+  // ends the last quiet time. The slices then send the lines queued during
+  // the quiet time back to back, so that many ports are between the two
+  // beats of a line as the reset reaches their partitions. A line whose
+  // beat 0 has left sends beat 1 in the next cycle, inside the reset window
+  // as well.
+  task automatic slice_short_resets();
+    real   phases[3];
+    int    pulses;
+    int    waited;
+    phases           = '{0.10, 0.37, 0.80};
+    pulses           = 0;
+    strict_pairs     = 1'b1;
+    reset_edge_lines = 0;
+    repeat (LINE_SETTLE + 20)
+      keep_link_busy();
+    for (int length = 2; length <= 4; length++)
+      foreach (phases[k]) begin
+        waited = 0;
+        while (first_write_pending && waited < 1000) begin
+          keep_link_busy();
+          waited++;
+        end
+        if (first_write_pending)
+          report_error("no slice write within 1000 cycles of a short main reset");
+        repeat (2 + pulses % 2)
+          keep_link_busy();
+        main_reset_at(phases[k], real'(length));
+        pulses++;
+        repeat (RESET_REACH)
+          keep_link_busy();
+      end
+    send_line_every_slice();
+    drain(2000);
+    strict_pairs = 1'b0;
+    $display("%0d lines left the slice ports within %0d cycles of rst_n falling, over %0d short resets",
+             reset_edge_lines, RESET_REACH, pulses);
+    if (reset_edge_lines == 0)
+      report_error("no line left a slice port as a short main reset reached its partition");
+  endtask
+
+  // A word for the ring neighbour to offer around a short ring reset
+  function automatic logic [31:0] short_reset_word(int kind);
+    logic [15:0] data;
+    logic [5:0]  hop;
+    data = 16'($urandom());
+    hop  = 6'($urandom_range(63, 1));
+    case (kind)
+      0:       return ring_word(KIND_WRITE, 6'd0, REG_WAY_MASK, data);
+      1:       return ring_word(KIND_WRITE, hop, 8'($urandom()), data);
+      2:       return ring_word(KIND_WRITE, 6'd0, REG_THRESHOLD, data);
+      3:       return ring_word(KIND_READ, 6'd0, REG_WAY_MASK, 16'h0);
+      4:       return ring_word(KIND_RESPONSE, 6'($urandom()), 8'($urandom()), data);
+      5:       return ring_word(KIND_READ, 6'd0, REG_THRESHOLD, 16'h0);
+      6:       return ring_word(KIND_NONE, 6'($urandom()), 8'($urandom()), data);
+      default: return ring_word(KIND_READ, hop, 8'($urandom()), data);
+    endcase
+  endfunction
+
+  // ring_rst_n low for two ring periods and a fraction, with a word offered
+  // in every ring cycle and ring_out_ready high. Every word taken at an edge
+  // that samples the pin high after the rise leaves, and its write is read
+  // back. The word on the pins at the first such edge is of a different
+  // kind in each of the eight pulses.
+  task automatic ring_short_resets();
+    localparam real RING_PERIOD_NS = 5.0;
+    real phases [8];
+    real lengths[8];
+    int  pushed;
+    bit  feeding;
+    phases                 = '{0.10, 0.10, 0.37, 0.37, 0.80, 0.80, 0.55, 0.20};
+    lengths                = '{2.05, 2.80, 2.10, 2.50, 2.05, 2.15, 2.30, 2.70};
+    ring_out_ready_percent = 100;
+    ring_optional_sent     = 0;
+    ring_optional_lost     = 0;
+    ring_wait_idle();
+    foreach (phases[k]) begin
+      pushed  = 0;
+      feeding = 1'b1;
+      fork
+        while (feeding) begin
+          @(ring_rise);
+          while (ring_requests.size() < 2) begin
+            ring_send(short_reset_word((pushed + k) % 8), 16'h0, 16'h0);
+            pushed++;
+          end
+        end
+        begin
+          wait_ring_cycles(3);
+          #(RING_PERIOD_NS * phases[k]);
+          ring_rst_n = 1'b0;
+          #(RING_PERIOD_NS * lengths[k]);
+          ring_rst_n = 1'b1;
+          @(ring_rise);
+          feeding = 1'b0;
+        end
+      join
+      ring_wait_idle();
+      ring_read(REG_WAY_MASK);
+      ring_read(REG_THRESHOLD);
+      ring_wait_idle();
+    end
+    $display("short ring resets: %0d words taken around the falls left the station and %0d were lost",
+             ring_optional_sent, ring_optional_lost);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2305,6 +2624,10 @@ module stash_bridge_tb;
     case_credit_across_reset(11, 1'b0, 100);
     case_credit_across_reset(11, 1'b0, CREDIT_BOUND);
     case_credit_across_reset(24, 1'b1, CREDIT_BOUND);
+
+    // Shortest pulses at the link and at the slice ports
+    link_short_resets();
+    slice_short_resets();
   endtask
 
   task automatic run_ring_reset();
@@ -2354,6 +2677,7 @@ module stash_bridge_tb;
     drain(8000);
 
     ring_reset_during_update();
+    ring_short_resets();
   endtask
 
   task automatic run_tracker_fill();
@@ -2676,6 +3000,7 @@ module stash_bridge_tb;
     side_bist_last  = 1'b0;
 
     link_valid_q           = 1'b0;
+    sender_synchronous     = 1'b0;
     sender_reset           = 0;
     link_addr              = '0;
     link_data              = '0;
@@ -2712,6 +3037,10 @@ module stash_bridge_tb;
     occupancy_random   = 1'b0;
 
     in_main_reset       = 1'b0;
+    strict_pairs        = 1'b0;
+    reset_edge_lines    = 0;
+    intact_from_serial  = NEVER;
+    intact_lines        = 0;
     reset_fall_cycle    = 0;
     reset_rise_cycle    = -1000;
     rise_edge_pending   = 1'b0;
@@ -2783,6 +3112,11 @@ module stash_bridge_tb;
     ring_reset_cycles      = 0;
     ring_release_cycle     = 0;
     ring_accept_cycle      = 0;
+    ring_rst_n_at_edge     = 1'b0;
+    ring_high_edges        = 0;
+    ring_last_word         = '0;
+    ring_optional_sent     = 0;
+    ring_optional_lost     = 0;
 
     period_ns = 0.6667;
     void'($value$plusargs("period_ns=%f", period_ns));
