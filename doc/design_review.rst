@@ -11,7 +11,9 @@ levels, made after release 1.0 from the flat delay terms of run c12. Findings 22
 came from a review of one clock distribution for both levels, made after
 release 1.1, in which every top register hangs on the partition trunk. Findings 26 to 30
 are the failure cases of the clock gating of release 1.4 (Specification, section 5.1),
-each worked through the RTL and the netlist before layout. The table gives each
+each worked through the RTL and the netlist before layout. Findings 31 to 33
+are the cases of reset pulses of the minimum length (Specification, section 6),
+worked edge by edge from the pins. The table gives each
 failing case, its severity, the fix and the bench run or check that covers it.
 
 ===  ====================================  ========  ============================  ======================
@@ -130,6 +132,16 @@ No   Failing case                          Severity  Fix                        
      early against its data: an entry                edge after allocation, head   tracker_fill (both fail
      allocated at one edge is compared               match on the issued-line      with the issued-line
      with a stale address at the next.               register until then           match removed); mutants
+31   A 2-period rst_n ends before          high      link_ready cleared from the   main_reset (shortest
+     rst_main acts, the link takes a                 next value of rst_main        pulse at several
+     beat 0 that the reset drops, and                                              phases)
+     the link stays misframed.
+32   A ring word taken just after a        high      at each ring reset edge the   ring_reset (shortest
+     2-period ring_rst_n is dropped by               buffer and registers keep     pulse, a word offered
+     the late synchronized reset.                    what the last two edges took  every cycle)
+33   A short rst_n reaches a partition     high      an open line sends beat 1     main_reset (pulses of
+     after the slices are out of reset,              in the next cycle, in rst     2 to 4 periods, full
+     and it cuts a line after beat 0.                too                           traffic)
 ===  ====================================  ========  ============================  ======================
 
 Two minor points were also raised. The 304 link pins and clk do not fit on the

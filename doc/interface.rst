@@ -53,6 +53,9 @@ scan_out            out  136       scan_clk          chain outputs
 scan_in[7:0] and scan_out[7:0] are the chains of the top, and bits 8+16p+i are
 chain i of partition p.
 
+Every figure holds at the rated clocks (clk 1.5 GHz, ring_clk 200 MHz) at any
+phase between them. Other frequencies are not specified.
+
 2 Partition ports
 =================
 
@@ -97,15 +100,16 @@ Local slice k of partition p is global slice 4p+k.
 ======
 
 A beat is transferred in a cycle in which link_valid and link_ready are both 1.
-link_ready is a register. It is 0 during main reset, until the configuration is
-valid after a main reset (cfg_valid), while mbist_mode is 1, and when the skid
-buffer cannot take two more beats.
+link_ready is a register. It is 0 during main reset, from the third clk edge
+after rst_n falls, until the configuration is valid after a main reset
+(cfg_valid), while mbist_mode is 1, and when the skid buffer cannot take two
+more beats.
 
 The link carries no beat marker. Two consecutive transfers form a line, low
 half first, and any number of idle cycles may separate them. A beat counter,
-cleared by main reset, tells the two beats apart. Beat 1 is sent with the
-address and slice of beat 0. If its link_addr differs, the sticky bit
-pair_error is set in STATUS until the next main reset.
+cleared by main reset, tells the two beats apart. The bridge sends beat 1 with
+the address and slice of beat 0, whatever its own link_addr. If its link_addr
+differs, the sticky bit pair_error is set in STATUS until the next main reset.
 
 Bit i of the slice number (i = 0 to 4) is the XOR of link_addr[5j+i] over all
 j with 5j+i <= 45. Dispatch keeps 64 free rows per slice queue. A beat for a
@@ -119,7 +123,10 @@ A line leaves on its slice port as two beats on consecutive cycles, beat 0
 (low half, slice_last 0) and then beat 1 (high half, slice_last 1). slice_tag,
 slice_addr, slice_alloc and slice_way_mask are the same on both beats. Outside
 a main reset these fields change only with beat 0 of a line and hold between
-lines, and a main reset sets slice_alloc, slice_tag and slice_way_mask to 0.
+lines, and a main reset sets slice_alloc, slice_tag and slice_way_mask to 0
+once no line is open on the port. A line whose beat 0 has left always sends
+beat 1 in the next cycle, also when the reset reaches the partition between
+them.
 Lines on one port are not interleaved, and a port carries at most one line
 every two cycles. The port has no ready signal, and the slice must take each
 beat.
@@ -130,9 +137,11 @@ partition is not in rst, quiet time or MBIST mode. Issue takes the lowest free
 tag. Each tracker entry is one credit. After reset a partition holds N credits
 per slice (N is SB_TRACKER_ENTRIES, at most 24), and slices send no initial
 credits. The slice returns the tag of each line on slice_credit_tag, in any
-order, at most 200 cycles after the last beat of the line. This credit latency
-bound sets the quiet time Q (Specification, section 6). A credit frees the
-entry with its tag, and a credit whose tag is not outstanding is ignored.
+order, from the cycle after the last beat of the line to 200 cycles after it.
+This credit latency bound sets the quiet time Q (Specification, section 6). A
+tag is outstanding from three cycles before the first beat of its line is on
+the slice pins until its credit is registered. A credit frees the entry with
+its tag, and a credit whose tag is not outstanding is ignored.
 
 slice_alloc is 0 when the occupancy of the slice is greater than THRESHOLD.
 The throttle flag and the way mask are sampled when beat 0 enters the output
@@ -168,9 +177,11 @@ occupancy at the threshold               The line allocates. One step above it, 
 configuration write during traffic       Every line carries one complete way mask and one
                                          throttle decision. A line whose first beat reaches
                                          the slice pins 12 ring_clk cycles (60 ns) or more
-                                         after the response of the write carries the new
-                                         value. Earlier lines carry the old or the new
-                                         value.
+                                         after the response of the write is first valid on
+                                         ring_out carries the new value. Earlier lines carry
+                                         the old or the new value. The way mask and the
+                                         throttle decision of one line can come from
+                                         different updates.
 ring write during a pending update       The later value is sent when the update completes,
                                          and a value in between may not take effect at all.
                                          The clk side ends with the values in the ring
@@ -185,7 +196,8 @@ ring read after a write                  The response carries the ring register,
 The ring station is a valid and ready stage on ring_clk with a 2-entry
 buffer. ring_in_ready is a register. ring_out_valid and ring_out_data are
 registers and hold until ring_out_ready is 1. Every accepted word gives one
-word on ring_out, in order, and the station can pass one word per cycle. The
+word on ring_out, in order, and the station can pass one word per cycle. With
+ring_out_ready at 0 the station holds two words, one of them on ring_out. The
 ring word has the fields below.
 
 =======  =====  ==================================================
@@ -233,26 +245,40 @@ ring side drops req when it sees ack.
 The effect of each reset inside the bridge is given in Specification, section
 6. At the ports each reset has the outcome below, alone and during traffic.
 
-A main reset sets link_ready and all slice_valid bits to 0. Lines accepted and
-not yet sent are lost, including a beat 0 whose beat 1 had not arrived. A line
-whose first beat has left can lose its second beat, and the slices, which share
-rst_n, discard it. A line that leaves within 10 cycles of rst_n falling, before
-the reset has reached its partition, carries the way mask and slice_alloc in
-force before the reset. Slice credits are dropped and slice_valid stays 0 until
-the quiet time ends. STATUS reads pair_error 0, and cfg_valid 0 until the ring
-station has sent its registers again. link_ready then rises, and the first beat
-accepted is beat 0 of a line and carries the way mask held in the ring
-registers. A line can issue in the first cycle after the quiet time, and a
-credit registered in that cycle counts.
+A main reset sets link_ready and all slice_valid bits to 0. Edges are counted
+here from the pin, and the first clk edge after rst_n falls is the first at
+which it is low. link_ready is 0 from the third edge, so a beat can still be
+taken at the first three. Such beats and the lines accepted and not yet sent
+are lost, including a beat 0 whose beat 1 had not arrived. The reset acts in a
+partition from the sixth edge (rows 0 and 1) or the seventh (rows 2 and 3). A
+line whose first beat has left by then still sends its second beat in the next
+cycle, and a line that leaves within 10 cycles of rst_n falling carries the way
+mask and slice_alloc in force before the reset. Slice credits are dropped and
+slice_valid stays 0 until the quiet time ends. The first line can reach the
+slice pins 271 cycles (rows 0 and 1) or 272 cycles (rows 2 and 3) after the
+first clk edge at which rst_n is high. A line can issue in the first cycle
+after the quiet time, and a credit registered in that cycle counts. STATUS
+reads pair_error 0, and cfg_valid 0 until the ring station has sent its
+registers again. link_ready then rises, and the first beat accepted is beat 0
+of a line and carries the way mask held in the ring registers.
 
-A ring reset holds ring_in_ready and ring_out_valid at 0, and the words held in
-the station are lost. Traffic continues with the configuration in force until
-the defaults arrive through the handshake, and lines then carry WAY_MASK 0xF000
-and THRESHOLD 32. An update under way completes from the holding flops, which
-the ring reset leaves unchanged, and the clk side cannot load a mixed way mask.
-ring_in_ready rises at the first ring_clk edge after the reset ends, and a word
-accepted in that cycle is handled as usual. A write in it takes effect at clk
-with or after the defaults.
+A ring reset is counted from the pin in the same way. The station can still
+take a word at the first three ring_clk edges after ring_rst_n falls, and
+ring_in_ready is 0 from the third edge until the third edge after ring_rst_n
+rises. A word taken at an edge at which ring_rst_n is low is lost, as are the
+words held in the station when it falls (two at most), unless the word leaves
+on ring_out first: a held word by the third edge after the fall, and a taken
+word by the second edge after it was taken. A write in a lost word is undone
+by the defaults. A word taken at an edge at which ring_rst_n is high, which
+for the shortest pulses can be the third edge after the fall, is handled as
+usual, and a write in it takes effect at clk with or after the defaults.
+Apart from such words, ring_out_valid is 0 until the station takes a word
+again. Traffic continues with the configuration in force until the defaults
+arrive through the handshake. Lines whose first beat reaches the slice pins 12
+ring_clk cycles or more after ring_rst_n rises carry WAY_MASK 0xF000 and
+THRESHOLD 32, unless a later write takes effect. An update under way completes
+from the holding flops, which the ring reset leaves unchanged, and the clk side
+cannot load a mixed way mask.
 
 When both resets are asserted together, each acts as it does alone, and
 link_ready rises after the defaults have reached the clk side.
@@ -263,10 +289,13 @@ link_ready rises after the defaults have reached the clk side.
 
 While mbist_mode is 1, link_ready and all slice_valid bits are 0 and issue is
 frozen. mbist_start is synchronized to clk_main, and a rising edge while
-mbist_mode is 1 starts the March (Specification, section 8). It must not rise
-again before mbist_done. mbist_done stays 1 until the next start or a main
+mbist_mode is 1 starts the March (Specification, section 8). mbist_start must
+be high for at least 2 clk periods, and must not rise again before
+mbist_done. mbist_done stays 1 until the next start or a main
 reset, which also stops a March. The queues hold March data afterwards, so
-MBIST runs on an idle bridge and is followed by a main reset.
+MBIST runs on an idle bridge and is followed by a main reset. Without a March,
+mbist_mode may be raised and lowered on an idle bridge, and traffic resumes
+without a main reset.
 
 In shift mode (test_mode 1, scan_en 1) both clock roots run on scan_clk and
 the SRAM enables are held low. Capture uses test_mode 1 and scan_en 0. scan_out
@@ -275,7 +304,8 @@ is tied low in the RTL until the chains are stitched after placement.
 9 Integration rules
 ===================
 
-The bridge relies on the following rules at its boundary.
+The bridge relies on the following rules at its boundary. The bridge is idle
+when every accepted line has left on its slice port. Credits may still return.
 
 - The stash ports of the slices and the link sender of the flit layer are
   reset by the same rst_n as the bridge. After a main reset the sender starts

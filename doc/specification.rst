@@ -272,6 +272,16 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset. rst_n must
 be low for at least 2 clk periods and ring_rst_n for at least 2 ring_clk
 periods, or the synchronizer can miss them.
 
+A pulse of that length can end before its synchronized reset acts, so the
+ports are built to drop no transfer taken after the pin rises. link_ready is
+cleared from the next value of rst_main, and is therefore 0 at every edge at
+which rst_main acts. rst_ring acts up to two ring_clk edges after a word taken
+with ring_rst_n already high. At each of its edges the ring buffer keeps the
+words taken at that edge and the one before and drops older ones, the ring
+registers load their defaults unless written at one of those edges, and a
+read returns the value being loaded. A slice output register that holds beat 0 of a line
+loads beat 1 at the next edge even in rst, so no line is cut on a slice port.
+
 The reset unit holds rst_main while the synchronized rst_n is low and for 8
 cycles after. rst_main reaches rows 0 and 1 through their own stations and
 rows 2 and 3 through the relay station and their own, and the partition input
@@ -298,8 +308,8 @@ ring   ring registers (to defaults), ring buffer,        holding flops, main-dom
 
 After its rst ends, a partition issues nothing and drops all slice credits for
 the quiet time Q = 256 cycles. It drops credits during rst as well. A line sent
-before the reset has left its last beat by the time its partition enters rst,
-and rst lasts at least 8 cycles. With the credit latency bound of 200 cycles
+before the reset has left its last beat by the first cycle of its partition's
+rst, and rst lasts at least 8 cycles. With the credit latency bound of 200 cycles
 (Interface, section 4), all credits of such lines are dropped, with more than 60
 cycles of margin. Each slice then starts with N credits, which are its free
 tracker entries.

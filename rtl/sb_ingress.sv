@@ -8,6 +8,7 @@ module sb_ingress
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_next,
   input  logic                     cfg_valid,
   input  logic                     mbist_mode,
 
@@ -150,8 +151,10 @@ module sb_ingress
   // Link ready
   // Ready is registered, so it rises only with the buffer empty. The buffer
   // must then take the beat in the link register and the one on the pins.
+  // It falls as rst rises, so that the reset never drops a beat taken at an
+  // edge at which it acts.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       link_ready_q <= 1'b0;
     end else begin
       link_ready_q <= cfg_valid & ~mbist_mode & (skid_count_next == 2'd0);

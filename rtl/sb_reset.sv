@@ -11,6 +11,7 @@ module sb_reset
   input  logic rst_n,
   input  logic ring_rst_n,
   output logic rst_main,
+  output logic rst_main_next,
   output logic rst_ring
 );
 
@@ -20,6 +21,7 @@ module sb_reset
   logic                  ring_rst_n_sync;
   logic                  rst_sync;
   logic [COUNT_BITS-1:0] stretch_count_q;
+  logic                  rst_main_d;
   logic                  rst_main_q;
 
   // Synchronizers
@@ -53,10 +55,16 @@ module sb_reset
     end
   end
 
+  // The next value of rst_main goes out as well, so that link_ready can
+  // fall at the edge at which rst_main rises and no beat is taken at an edge
+  // at which the reset acts.
+  assign rst_main_d = rst_sync | (stretch_count_q != '0);
+
   always_ff @(posedge clk_main) begin
-    rst_main_q <= rst_sync | (stretch_count_q != '0);
+    rst_main_q <= rst_main_d;
   end
 
-  assign rst_main = rst_main_q;
+  assign rst_main      = rst_main_q;
+  assign rst_main_next = rst_main_d;
 
 endmodule

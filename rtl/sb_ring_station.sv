@@ -64,10 +64,21 @@ module sb_ring_station
   logic [SB_RING_BITS-1:0]   skid_data_q;
   logic                      out_free;
   logic                      skid_valid_next;
+  logic                      out_from_input;
+  logic                      skid_from_input;
+  logic                      out_keep;
+  logic                      skid_keep;
+  logic                      out_fresh_q;
+  logic                      recent_input;
+  logic                      skid_fresh_q;
 
   // Registers
   logic [SB_WAY_BITS-1:0]    way_mask_q;
   logic [SB_OCC_BITS-1:0]    threshold_q;
+  logic [SB_WAY_BITS-1:0]    way_mask_read;
+  logic [SB_OCC_BITS-1:0]    threshold_read;
+  logic                      way_mask_fresh_q;
+  logic                      threshold_fresh_q;
   logic [STATUS_BITS-1:0]    status_sync;
 
   // Handshake, ring side
@@ -111,14 +122,14 @@ module sb_ring_station
         if (in_kind == KIND_WRITE) begin
           response_value = in_value;
         end else begin
-          response_value = way_mask_q;
+          response_value = way_mask_read;
         end
       end
       REG_THRESHOLD: begin
         if (in_kind == KIND_WRITE) begin
           response_value = {10'd0, in_value[SB_OCC_BITS-1:0]};
         end else begin
-          response_value = {10'd0, threshold_q};
+          response_value = {10'd0, threshold_read};
         end
       end
       REG_STATUS: begin
@@ -145,14 +156,34 @@ module sb_ring_station
   end
 
   // Two-entry buffer
+  // rst_ring lags the pin by two edges, and still acts after a word taken
+  // with ring_rst_n high again. At each reset edge the buffer keeps the words
+  // taken at that edge and the one before and drops older ones, so only words
+  // held as ring_rst_n fell or taken while it was low are dropped.
   assign out_free        = ~out_valid_q | ring_out_ready;
   assign skid_valid_next = out_free ? (skid_valid_q & in_accept) : (skid_valid_q | in_accept);
+  assign out_from_input  = out_free & ~skid_valid_q & in_accept;
+  assign skid_from_input = in_accept & (skid_valid_q | ~out_free);
+  assign out_keep        = out_free ? (~skid_valid_q | skid_fresh_q) : out_fresh_q;
+  assign skid_keep       = skid_from_input | skid_fresh_q;
+
+  // With nothing taken at this edge or the one before, the reset clears the
+  // buffer outright, so that power-on resolves it whatever the other flops.
+  assign recent_input = in_accept | out_fresh_q | skid_fresh_q;
 
   always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
+    if (rst_ring & ~recent_input) begin
       in_ready_q   <= 1'b0;
       out_valid_q  <= 1'b0;
       skid_valid_q <= 1'b0;
+    end else if (rst_ring) begin
+      in_ready_q   <= 1'b0;
+      skid_valid_q <= skid_valid_next & skid_keep;
+      if (out_free) begin
+        out_valid_q <= (skid_valid_q | in_accept) & out_keep;
+      end else begin
+        out_valid_q <= out_valid_q & out_keep;
+      end
     end else begin
       in_ready_q   <= ~skid_valid_next;
       skid_valid_q <= skid_valid_next;
@@ -163,6 +194,11 @@ module sb_ring_station
   end
 
   always_ff @(posedge clk_ring) begin
+    out_fresh_q  <= out_from_input;
+    skid_fresh_q <= skid_from_input;
+  end
+
+  always_ff @(posedge clk_ring) begin
     if (out_free) begin
       if (skid_valid_q) begin
         out_data_q <= skid_data_q;
@@ -170,7 +206,7 @@ module sb_ring_station
         out_data_q <= out_word;
       end
     end
-    if (in_accept & (skid_valid_q | ~out_free)) begin
+    if (skid_from_input) begin
       skid_data_q <= out_word;
     end
   end
@@ -180,18 +216,27 @@ module sb_ring_station
   assign ring_out_data  = out_data_q;
 
   // Configuration registers
+  // A write taken at a reset edge or the edge before outlasts it, as the
+  // buffer keeps its word, and reads see the defaults the reset is loading.
+  assign way_mask_read  = (rst_ring & ~way_mask_fresh_q)  ? WAY_MASK_DEFAULT  : way_mask_q;
+  assign threshold_read = (rst_ring & ~threshold_fresh_q) ? THRESHOLD_DEFAULT : threshold_q;
+
   always_ff @(posedge clk_ring) begin
-    if (rst_ring) begin
-      way_mask_q  <= WAY_MASK_DEFAULT;
-      threshold_q <= THRESHOLD_DEFAULT;
-    end else begin
-      if (write_way_mask) begin
-        way_mask_q <= in_value;
-      end
-      if (write_threshold) begin
-        threshold_q <= in_value[SB_OCC_BITS-1:0];
-      end
+    if (write_way_mask) begin
+      way_mask_q <= in_value;
+    end else if (rst_ring & ~way_mask_fresh_q) begin
+      way_mask_q <= WAY_MASK_DEFAULT;
     end
+    if (write_threshold) begin
+      threshold_q <= in_value[SB_OCC_BITS-1:0];
+    end else if (rst_ring & ~threshold_fresh_q) begin
+      threshold_q <= THRESHOLD_DEFAULT;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    way_mask_fresh_q  <= write_way_mask;
+    threshold_fresh_q <= write_threshold;
   end
 
   // Status from the main domain

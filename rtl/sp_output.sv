@@ -50,6 +50,7 @@ module sp_output
   logic [SB_ADDR_BITS-1:0] slice_address_q;
   logic [SB_DATA_BITS-1:0] slice_data_q;
   logic                    first_beat;
+  logic                    line_open;
 
   // Issued line
   always_ff @(posedge clk) begin
@@ -102,8 +103,13 @@ module sp_output
   // held for the second, so one line never carries two settings.
   assign first_beat = capture_valid_q & ~capture_last_q;
 
+  // A line whose first beat is on the pins sends its second beat in the next
+  // cycle, even if rst arrives between them, because the slice can be out of
+  // reset by then. The capture register holds that beat.
+  assign line_open = slice_valid_q & ~slice_last_q;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst & ~line_open) begin
       slice_valid_q <= 1'b0;
     end else begin
       slice_valid_q <= capture_valid_q;
@@ -126,7 +132,7 @@ module sp_output
   // Alloc, way mask and tag are reset so that no control output of the
   // slice port is unknown after reset, before the first line.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst & ~line_open) begin
       slice_alloc_q    <= 1'b0;
       slice_way_mask_q <= '0;
       slice_tag_q      <= '0;

@@ -63,6 +63,7 @@ module stash_bridge
   logic                              clk_main;
   logic                              clk_ring;
   logic                              rst_main;
+  logic                              rst_main_next;
   logic                              rst_ring;
 
   // Ingress to dispatch
@@ -207,8 +208,9 @@ module stash_bridge
     .clk_ring   (clk_ring),
     .rst_n      (rst_n),
     .ring_rst_n (ring_rst_n),
-    .rst_main   (rst_main),
-    .rst_ring   (rst_ring)
+    .rst_main      (rst_main),
+    .rst_main_next (rst_main_next),
+    .rst_ring      (rst_ring)
   );
 
   // ==========================================================================
@@ -218,6 +220,7 @@ module stash_bridge
   sb_ingress u_ingress (
     .clk        (clk_main),
     .rst        (rst_main),
+    .rst_next   (rst_main_next),
     .cfg_valid  (cfg_valid),
     .mbist_mode (mbist_mode),
     .link_valid (link_valid),
