@@ -138,12 +138,13 @@ the 32 slices are brought up in the order below (Interface, sections 7 and 9).
 1. Hold rst_n and ring_rst_n low with clk and ring_clk running, and set
    test_mode, scan_en and mbist_mode to 0. The link sender and the slices'
    stash ports must be reset by the same rst_n.
-2. Release ring_rst_n and rst_n, in either order. ring_in_ready rises at the
-   first ring_clk edge after the ring reset ends.
+2. Release ring_rst_n and rst_n, in either order. ring_in_ready rises as given
+   in Interface, section 7.
 3. The ring station sends its registers to the clk side (WAY_MASK 0xF000 and
    THRESHOLD 32 after a ring reset), cfg_valid is set and link_ready rises.
    This needs ring_clk running and ring_rst_n high. The link sender must then
-   start with the low half of a line.
+   start with the low half of a line. Once cfg_valid is 1, ring_clk may
+   stop, and traffic continues with the configuration in force.
 4. Each partition drops all slice credits while in reset and for the quiet time
    after it, and then holds N credits for each slice (section 4).
 
@@ -164,8 +165,10 @@ Rule                             Value
 credits per slice after reset    N = 24 (SB_TRACKER_ENTRIES, at most 24), held by the bridge
 initial credits from the slices  none
 credit                           slice_credit_valid with the line's tag, in any order
-credit latency                   at most 200 cycles after the last beat of the line
-unknown tag                      ignored
+credit latency                   from the cycle after the last beat of the line to 200
+                                 cycles after it
+tag not outstanding              ignored (outstanding from three cycles before beat 0 is
+                                 on the slice pins until its credit is registered)
 credits during reset             dropped during the partition's reset and quiet time
 outstanding lines                the slice accepts N without back-pressure
 ===============================  =========================================================
@@ -180,10 +183,9 @@ The ring station is a valid and ready stage on ring_clk with a 2-entry buffer.
 A 32-bit ring word holds a kind, a hop count, a register number and 16 bits of
 data. A request with hop 0 is answered in place by a response, and other
 requests pass with the hop reduced by one. WAY_MASK and THRESHOLD reach the clk
-domain through a 4-phase handshake, and a line whose first beat reaches the
-slice pins 12 ring_clk cycles (60 ns) or more after the response of a write
-carries the new value. The protocol and the registers are defined in Interface,
-section 6.
+domain through a 4-phase handshake. The protocol and the registers are
+defined in Interface, section 6, and when a write reaches the lines in
+Interface, section 5.
 
 6 Test
 ======
