@@ -164,6 +164,12 @@ if {[catch {
         incr drivers
         set pin [get_pins -quiet $name]
         set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+
+        # An output pin left unconnected, such as the unused carry of a half
+        # adder, has no net and nothing to annotate
+        if {$net eq "NULL"} {
+          continue
+        }
         if {![llength $net] || [load_count $net]} {
           incr loaded
           say UNANNOTATED $corner $name
