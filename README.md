@@ -11,30 +11,48 @@ stashes non-allocating, and a register ring on its own clock holds the
 configuration. The block is built in ASAP7 at 1.5 GHz with memory BIST and
 full scan, as a top level with its spine and eight copies of one hardened
 partition that holds 20 register-file macros (160 in all). The routed
-design has 280,264 cells in release 1.4 (8 x 30,698 in the partitions and
-34,680 at the top), against 335,112 in release 1.3: the clock gates took the
-enable multiplexers of 6,464 registers.
+design has 276,620 cells in release 1.5 (8 x 30,271 in the partitions and
+34,452 at the top), against 335,112 in release 1.3: the clock gates of
+release 1.4 took the enable multiplexers of 6,464 registers.
 
-![Top level, routed (release run r06)](doc/images/stash_bridge_routed.png)
+![Top level, routed (release run r07)](doc/images/stash_bridge_routed.png)
 
-The pictures in doc/images are drawn from the layouts of release run r06.
+The pictures in doc/images are drawn from the layouts of release run r07.
 
 ## Status
 
-Release 1.4 is built by `make -j2 signoff` from a clean checkout of commit
-8e66b79 beside the locked limits and bench (run r06). The sign-off command
+Release 1.5 is built by `make -j2 signoff` from a clean checkout of commit
+875dc5a beside the locked limits and bench (run r07). The sign-off command
 gives **SIGNOFF PASS at both levels**: the partition with 28 checks and the
 top, with eight copies of that partition, with 29, the lock check
-included. The scan shift, four-state and MBIST simulations of the routed
-netlists, the mutant proofs, the clock gate enable mutants and the power
-breakdown pass. **Flat timing fails** in three of its six readings, so
-release 1.4 is not signed off by the project's own definition: the credit
-inputs take up to 396.3 ps outside the partition against their 390 ps
-budget in func and mbist at SS, although their paths keep 12.3 ps of flat
-setup, and one link input misses flat hold in shift mode at FF by 0.6 ps.
-Both stand in signoff/pending. Release 1.3 (commit e27ebc6, run r05)
-remains the last release that passes every check, and stays buildable from
-its tag. `make handoff` passes in the release checkout.
+included. The bench, with its new cases of the shortest reset pulses, the
+scan shift, four-state and MBIST simulations of the routed netlists, the
+mutant proofs, the clock gate enable mutants and the power breakdown pass,
+and `make handoff` passes in the release checkout with its check as of
+commit c703ef3. **Flat timing fails** in three of its six readings, so
+release 1.5 is not signed off by the project's own definition: every budget
+is met, but the ring station's 26 main-side configuration registers take
+their clock 5.4 ps ahead of the mean of all main-clock registers against
+the 5 ps window in func and mbist at SS, and one link input misses flat
+hold in shift mode at FF by 1.4 ps. Both stand in signoff/pending. Release
+1.3 (commit e27ebc6, run r05) remains the last release that passes every
+check, and stays buildable from its tag.
+
+Release 1.5 repairs the reset pulses of the minimum length (Specification,
+section 6; Interface, section 7). A pulse of 2 periods ends before the
+synchronized reset acts, and the link, the ring port and the slice ports
+took or cut transfers that the reset then dropped. link_ready now falls
+with the next value of rst_main, the ring station keeps the words and
+register writes of the last two edges through its late reset, and a slice
+output register that holds beat 0 of a line sends beat 1 in the next cycle
+even in rst. Latency, occupancy loop, throughput and quiet time are
+unchanged. The change reaches the partition, so both levels were laid out
+anew (run r07) and no ECO was made. The bench gains pulses of 2.05 to 2.9
+periods at several phases in the main_reset and ring_reset runs, each seen
+to fail on the RTL of release 1.4, and Interface sections 1 and 3 to 9 and
+the Integration notes state the behaviour at the ports that a reader had to
+guess before (quiet time at the pins, credit window, edges counted from the
+pins, idle, MBIST pulse width).
 
 Release 1.4 gates the clocks of the partition's register banks
 (Specification, section 5.1). The tracker's entry addresses are written one
@@ -51,7 +69,7 @@ gives each gated bank's open share from the sign-off activity and the
 register files' leakage as the kit's views state it. The gates put one
 more stage on a gated register's clock path, the clock insertion grew by
 45 ps at SS, and the top closed with less margin than in release 1.3 (see
-the targets below and runs t39 to t41, p21).
+runs t39 to t41, p21).
 
 Release 1.3 added a threshold voltage recovery at the end of each level's
 layout (Constraints, section 2.2) and the power breakdown by role,
@@ -90,39 +108,34 @@ Release 1.2 changed the top against release 1.1 as follows:
   seen to refute three that are not (run e08), and the bist_done check is
   part of the partition's counted bench.
 
-Closed in release 1.4 (run r06): specification with its clock gating
-section, design review findings 26 to 30, RTL with the gated banks, the
-fixed bench (48.01 GB/s, latency 9 and 4 cycles, MBIST 2,603 cycles),
-mutants and coverage at both levels, constraints of both levels in all
-three modes, both floorplans, grids, scan (136 chains intact), clock trees,
-routing with no router violation, GDS and hand-off views of both levels,
-every check of the sign-off command at both levels, the equivalence proofs,
-the power targets of release 1.4 and the power breakdown. Open: flat
-timing (below). CI on the release commit failed in the floorplan check,
-whose chain tracing stopped at a CKINV cell that the new netlist puts on a
-scan path (run ci09, the scan shift simulation shifts every chain intact);
-with the check fixed (commit 301ffd5) CI passes in 26.4 minutes from a fresh clone with an empty HOME, the machine otherwise idle (run ci10), within its aim of 30.
+Closed in release 1.5 (run r07): specification, interface and integration
+notes with the reset behaviour at the ports, design review findings 31 to
+33, RTL and bench of the reset repair (48.01 GB/s, latency 9 and 4 cycles,
+MBIST 2,603 cycles), mutants and coverage at both levels, constraints of
+both levels in all three modes, both floorplans, grids, scan (136 chains
+intact), clock trees, routing with no router violation, GDS and hand-off
+views of both levels, every check of the sign-off command at both levels,
+the equivalence proofs, the power targets and the power breakdown. Open:
+flat timing (below).
 
 Open and known limits (details in `runs/`):
 
-- flat timing on the gated partitions (signoff/pending): the credit inputs
-  take up to 396.3 ps outside the partition against 390 ps with only an
-  SLVT input buffer and the wire left on most of them, and one link input
-  misses flat hold in shift mode at FF by 0.6 ps (run r06). Four attempts
-  (runs t39 to t41, p21) brought the credit inputs from 14 to 6.3 ps over;
-  a shallower partition tree did not help, and the cause of the rest is not
-  settled;
-- the top's margins of release 1.3 are not kept: sign-off setup +10.4 ps
-  and hold +0.026 ps against the targets of +15.0 and +1.0, flat setup
-  +11.9 ps against +15.0, the top's own leakage at SS 339.0 uW against
-  333.7, its SLVT share 9.8% against 9.1%, and 4,983 hold cells against
-  3,148 (1,766 link inputs, 1,416 slice outputs, 1,063 top logic, 534
-  occupancy). The top's last stage was tuned on partitions whose clock
-  arrived 45 ps earlier;
+- flat timing (signoff/pending): the 26 main-side configuration
+  registers take their clock 5.4 ps ahead of the mean of all main-clock
+  registers at SS against the 5 ps window, and one link input misses flat
+  hold in shift mode at FF by 1.4 ps (run r07). The link input's shift hold
+  has missed since release 1.4 (four attempts in runs t39 to t41 and p21);
+  the configuration group's offset is new with the partition clock arrival
+  of release 1.5 (239.0 ps at SS against 254.3) and was not traced;
+- the top's margins of release 1.3 are not all kept: sign-off setup
+  +11.1 ps against +15.0, flat setup +7.6 ps against +15.0, and 4,051 hold
+  buffers at the top against 3,148 (1,506 link inputs, 1,009 top logic, 775
+  slice outputs, 573 occupancy). Top hold (+2.057 ps), the top's own
+  leakage (309.8 uW) and its SLVT share (8.4%) are within them again;
 - one mutant of the clock gate enables survives the bench: with the slice
   data register's enable left without the BIST compare term, no run reads
-  slice_data during MBIST (tools/mutants, listed as surviving; the bench is
-  held fixed);
+  slice_data during MBIST (tools/mutants, listed as surviving; no bench
+  check of it has been added yet);
 - a read cut short by a reset leaves the previous line's data in the
   capture register, which no valid output carries (Specification, section
   5.1);
@@ -147,7 +160,12 @@ RTL: the RTL was frozen at commit c65c21a. Two changes followed, each with a
 reason: commit 0ec8868 holds the row throttle's compare until the main reset
 reaches the row (a failing gate-level run), and commit 71ea2a7 gives each row
 a station of its own (the flat delay terms of run c12, reviewed as findings
-17 to 21 of the Design review). Releases 1.2, 1.2.1 and 1.3 change no RTL. Release 1.4 changes the partition's tracker, output stage, slice and BIST engine for clock gating (commit b8550e2), with the bench held fixed.
+17 to 21 of the Design review). Releases 1.2, 1.2.1 and 1.3 change no RTL.
+Release 1.4 changes the partition's tracker, output stage, slice and BIST
+engine for clock gating (commit b8550e2), with the bench held fixed.
+Release 1.5 changes the reset unit, ingress, ring station and output stage
+for the shortest reset pulses (commit 048a680), with new bench cases
+(commit eba532a).
 
 ## Releases
 
@@ -159,44 +177,46 @@ a station of its own (the flat delay terms of run c12, reviewed as findings
 | 1.2.1 | 33186fb (its records tagged v1.2.1) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes: every slack, budget and clock arrival group in all modes at SS and FF | r04 |
 | 1.3 | e27ebc6 (its records tagged v1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes, slacks equal to release 1.2.1 | r05 |
 | 1.4 | 8e66b79 (its records tagged v1.4) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: credit inputs 396.3 ps against 390, one shift hold path -0.6 ps at FF; every other slack, budget and clock arrival met | r06 |
+| 1.5 | 875dc5a (its records tagged v1.5) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: configuration group clock 5.4 ps ahead against 5, one shift hold path -1.4 ps at FF; every budget and other slack met | r07 |
 
 ## Targets and results
 
-The table compares the specification's targets with the release run r06,
+The table compares the specification's targets with the release run r07,
 made by `make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit 8e66b79. Where a figure was not measured again it names its
-earlier run (r04, r05). Each other figure names its run; the runs are recorded in
-`runs/` (runs.csv and one record a run).
+of commit 875dc5a. Where a figure was not measured again it names its
+earlier run (r04). Each other figure names its run; the runs are recorded in
+`runs/` (runs.csv and one record a run). The margins "of release 1.4" are
+the targets set for that release, kept since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func and mbist, 666.7 ps | slack >= 0; release 1.4: partition at least +5.0 ps, top at least +15.0 ps | partition +5.9 ps, top **+10.4 ps (missed)** (+5.3 and +17.7 in r05) | r06 |
-| hold at SS and FF, every mode | slack >= 0; release 1.4: at least +1.0 ps | partition +3.7 ps (FF), top **+0.026 ps (missed)** | r06 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0; release 1.4: setup at least +15.0 ps, hold at least +1.0 ps | **missed**: setup +11.9 ps, hold -0.6 ps (shift, FF, one link input) | r06 (flat timing) |
-| partition budgets outside, flat | within each group's budget | credit inputs **396.3/390 (missed)**, spine inputs 326.0/333, spine outputs 251.2/333, slice outputs 376.5/390, scan 321.3 and 326.8/460 | r06 (flat timing) |
-| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -4.0 to +4.5 ps (SS), -4.4 to +1.4 ps (FF); insertion 541.4 ps SS, 358.8 ps FF | r06 (flat timing) |
-| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r04 |
-| SLVT share of cells | at most 35%; release 1.4: no higher than r05 (partition 8.6%, top 9.1%) | partition 5.6%, top **9.8% (missed)** | r06 (checks/vt_share.py) |
-| workload power at TT | release 1.4: partition at most 41.0 mW, top at most 357.0 mW, top's own cells no higher than 27.8 mW | partition 34.97 mW, top 306.70 mW, top's own cells 26.91 mW (46.70, 401.40 and 27.78 in r05) | r06 |
-| clock network power, partition | release 1.4: at most 12.0 mW | 6.26 mW (18.66 in r05): tree cells 3.97, gates 0.30, register clock pins 2.00 | r06 (power breakdown) |
-| gated register clock pins, partition | release 1.4: report | 6,745 of 7,856 (85.9%), open in 0.89% of cycles on average (281 in r05) | r06 (power breakdown) |
-| standard-cell leakage at SS 100 C | release 1.4: partition at most 280 uW, top's own cells no higher than r05 | partition 200.1 uW (296.2 in r05), top's own cells **339.0 uW (missed, 333.7 in r05)**, bridge 1,940 uW (2,703) | r06 (power breakdown) |
-| static drop, partition share | at most 0.5% | 0.33% | r04 |
-| static drop, top share | at most 2.0% | 1.37% | r04 |
-| ingress to slice port | at most 10 cycles | 9 | r06 (bench, latency run) |
-| occupancy loop | at most 8 cycles | 4 | r04 (bench, latency run) |
-| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r06 (bench, workload run) |
-| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r04 (bench, hot_slice run) |
-| partition utilization | 62% | 60.1%, fewer cells on the same outline (61.6% in r04) | r06 |
-| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r04 |
+| setup at SS, func and mbist, 666.7 ps | slack >= 0; release 1.4: partition at least +5.0 ps, top at least +15.0 ps | partition +6.7 ps, top **+11.1 ps (missed)** | r07 |
+| hold at SS and FF, every mode | slack >= 0; release 1.4: at least +1.0 ps | partition +5.1 ps (FF), top +2.1 ps (FF) | r07 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0; release 1.4: setup at least +15.0 ps, hold at least +1.0 ps | **missed**: setup +7.6 ps, hold -1.4 ps (shift, FF, one link input) | r07 (flat timing) |
+| partition budgets outside, flat | within each group's budget | spine inputs 325.6/333, spine outputs 228.5/333, slice outputs 383.1/390, credit inputs 387.5/390, scan 298.0 and 330.4/460 | r07 (flat timing) |
+| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | **missed at SS**: -5.4 ps (configuration registers) to +2.9 ps, FF within; insertion 526.0 ps SS, 348.2 ps FF | r07 (flat timing) |
+| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r07 |
+| SLVT share of cells | at most 35%; release 1.4: no higher than r05 (partition 8.6%, top 9.1%) | partition 5.7%, top 8.4% | r07 (checks/vt_share.py) |
+| workload power at TT | release 1.4: partition at most 41.0 mW, top at most 357.0 mW, top's own cells no higher than 27.8 mW | partition 34.48 mW, top 302.61 mW, top's own cells 26.76 mW | r07 |
+| clock network power, partition | release 1.4: at most 12.0 mW | 5.91 mW: tree cells 3.60, gates 0.30, register clock pins 2.01 | r07 (power breakdown) |
+| gated register clock pins, partition | release 1.4: report | 6,745 of 7,856 (85.9%), open in 0.89% of cycles on average | r07 (power breakdown) |
+| standard-cell leakage at SS 100 C | release 1.4: partition at most 280 uW, top's own cells no higher than r05 (333.7 uW) | partition 197.9 uW, top's own cells 309.8 uW, bridge 1,893 uW | r07 (power breakdown) |
+| static drop, partition share | at most 0.5% | 0.33% (sign-off's figure 0.25% in r07) | r04 |
+| static drop, top share | at most 2.0% | 1.37% (sign-off's figure 1.25% in r07) | r04 |
+| ingress to slice port | at most 10 cycles | 9 | r07 (bench, latency run) |
+| occupancy loop | at most 8 cycles | 4 | r07 (bench, latency run) |
+| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r07 (bench, workload run) |
+| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r07 (bench, hot_slice run) |
+| partition utilization | 62% | 59.8%, fewer cells on the same outline (61.6% in r04) | r07 |
+| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r07 |
 | channels between rows | at most 10 um | 8.64 um | r04 |
-| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top, all 136 shifted intact | r06 (scan shift) |
-| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r06 (MBIST) |
-| clock skew at the registers | sign-off limits | partition 23.1 ps (port skew 13.9 ps), latency 254.3 ps; top within limits | r06 (partition), r04 |
-| mutants caught | 26 of 30, 14 of 20 in control | pass at both levels with the same three survivors, proved equivalent (6 of 6 proofs); 7 of 8 clock gate enable mutants caught, slice_data_bist surviving as listed | r06, tools/mutants |
-| cells | about 300,000 and 160 macros (an estimate) | 280,264 placed (8 x 30,698 and 34,680 at the top), 160 macros (335,112 in r04) | r06 |
-| hold buffers at the top | release 1.3: at most 2,000; release 1.4: no more than 3,148 | **missed**: 4,983 (1,766 link inputs, 1,416 slice outputs, 1,063 top logic, 534 occupancy, 104 credit, 100 others) | r06 (hold_cells.py), t35 to t41 |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r06 |
+| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top, all 136 shifted intact | r07 (scan shift) |
+| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r07 (MBIST) |
+| clock skew at the registers | sign-off limits | partition 22.7 ps (port skew 14.4 ps), latency 239.0 ps; top 50.6 ps (set by the lockup latches), within limits | r07 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass at both levels with the same three survivors, proved equivalent (6 of 6 proofs); 7 of 8 clock gate enable mutants caught, slice_data_bist surviving as listed | r07, tools/mutants |
+| cells | about 300,000 and 160 macros (an estimate) | 276,620 placed (8 x 30,271 and 34,452 at the top), 160 macros | r07 |
+| hold buffers at the top | release 1.3: at most 2,000; release 1.4: no more than 3,148 | **missed**: 4,051 (1,506 link inputs, 1,009 top logic, 775 slice outputs, 573 occupancy, 81 credit, 107 others) | r07 (hold_cells.py) |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r07 |
 
 ## Repository
 
