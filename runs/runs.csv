@@ -103,3 +103,4 @@ ci09,2026-12-24,8e66b79,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone of th
 ci10,2026-12-24,301ffd5,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with an empty HOME, the machine otherwise idle, on the release layout with the floorplan check fixed: pass in 1,581 s (26.4 min), within the 30-minute aim"
 t42,2026-12-24,uncommitted,both,release,1.1,0.0,0.85,0,0,,,"make -j2 signoff JOBS=6 on the reset repair without the ring station's outright clear at power-on (development run, no --record): SIGNOFF PASS partition (29 checks, record included), top 29 passed with record failing against the r06 figures (cell area); partition +6.680/+5.063 ps equal to r07, top +1.104/+0.852 ps, worst path u_dispatch.bus_data_q[44] to the relay station; flat timing not reached"
 r07,2026-12-24,875dc5a,both,release,7.6,0.0,-1.4,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 83 min, make exit 2 (flat timing): SIGNOFF PASS at both levels (28 and 29 checks), partition +6.680/+5.063 ps, top +11.056/+2.057 ps; flat FAIL func/mbist SS (configuration group clock -5.4 ps against 5) and shift FF (hold -1.4 ps, link_addr[11]); budgets all within (credit inputs 387.5/390); scan, four-state, MBIST, power breakdown, mutant proofs and enable mutants pass; power 34.48 and 302.61 mW; make handoff passes with the check fixed in c703ef3"
+ci11,2026-12-24,f7f381d,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone of the release 1.5 records with an empty HOME, the machine otherwise idle: pass in 2,162 s (36.0 min), over the 30-minute aim; top through detailed routing 1,390 s beside mutants 983 s, routed-top sign-off 381 s"
