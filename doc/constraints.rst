@@ -454,10 +454,16 @@ top's last layout stage therefore reads the flat slack of each port itself
 flat margin of 3 ps (ECO_FLAT_MARGIN). Hold buffers come off the slice
 outputs, and off input paths, where flat hold keeps the margin without them, and the inputs that
 miss flat hold get one delay cell behind their input buffer where setup on
-the views keeps 10 ps. The 3 ps covers the difference between the stage's
+the views keeps 15 ps (ECO_FLAT_INPUT_SETUP). Where that costs too much
+setup, up to three cells go on the input's earliest path instead, each at
+the first pin after the buffer where setup through the new cell keeps the
+15 ps, and the gain is read on that path alone. The 3 ps covers the difference between the stage's
 own estimate of a removed or added cell and the extraction that follows,
-and the 10 ps of view setup covers the wire that the new nets carry only
-after extraction (5.4 ps on one path of run t24). Outputs that meet setup
+and the view setup covers the wire that the new nets carry only
+after extraction (5.4 ps on one path of run t24). An output whose flat
+setup at SS stays under 15 ps (ECO_FLAT_SETUP_TARGET) once its hold buffers
+are off gets faster threshold voltages on the top's buffers between the
+partition and the port, while its flat hold keeps 10 ps. Outputs that meet setup
 also lose the hold buffers that flat hold does not need, down to 10 ps of
 flat hold (ECO_FLAT_RECOVER_MARGIN), and inputs down to 8 ps
 (ECO_FLAT_INPUT_RECOVER_MARGIN), a hold buffer that must stay being made the

@@ -186,7 +186,8 @@ row_3    u_station_3, u_throttle_3                         3
 
 Each local tree is built from the same buffers and to the same slew as the
 partition's own tree, and a delay chain ahead of it makes up the rest of the
-partition's insertion. The mean register arrival of each partition copy and
+partition's insertion, the threshold voltages of the chain's cells and of
+the group's root buffer trimming the last few picoseconds. The mean register arrival of each partition copy and
 of each group lies within 5 ps of the mean of all main-clock registers at SS
 and at FF, so that the partition's port budgets and the top's own
 constraints count from the same instant, and a boundary path shares its

@@ -397,6 +397,119 @@ proc best_change {changes offset} {
   return $best
 }
 
+# The changes of lowest cost for an offset {slow fast}, up to count of them,
+# each as {cost worst added counts left_slow left_fast}, cost as in
+# best_change
+proc ranked_changes {changes offset count} {
+  lassign $offset offset_slow offset_fast
+  set ranked {}
+  foreach change $changes {
+    lassign $change added change_slow change_fast counts
+    set left_slow [expr {$offset_slow + $change_slow}]
+    set left_fast [expr {$offset_fast + $change_fast}]
+    set worst [expr {max(abs($left_slow), $::clock_fast_weight * abs($left_fast))}]
+    set cost [expr {$worst + 0.1 * $added + 0.5 * [tcl::mathop::+ 0 {*}[lmap count $counts {expr {abs($count)}}]]}]
+    lappend ranked [list $cost $worst $added $counts $left_slow $left_fast]
+  }
+  return [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]]
+}
+
+# Names of the cells that take_off would remove from a chain for counts
+proc removed_by {chain kinds counts} {
+  set removed {}
+  foreach kind $kinds count $counts {
+    if {$count < 0} {
+      set nets {}
+      take_off $chain [lindex $kind 0] [expr {-$count}] removed nets
+    }
+  }
+  return $removed
+}
+
+# ----------------------------------------------------------------------------
+# Threshold voltage trim of a chain
+# ----------------------------------------------------------------------------
+
+# The least change of a chain by whole cells moves its group by 9 to 29 ps at
+# SS and 9 to 15 ps at FF, so that a group 5.0 ps early at SS and 1.1 ps at FF
+# had no change that served both corners and stayed where it was (run r07).
+# A cell of a chain, or the group's root, that takes another threshold
+# voltage keeps its footprint and its wires and moves the group by a few ps.
+# Each such swap is made in place on the loaded parasitics, its change at
+# the group root's output read at both corners, and undone; up to
+# clock_trim_most swaps on different cells are then chosen for what the
+# chain's change leaves, where that is more than clock_trim_aim.
+set ::clock_trim_flavours {SL L R}
+set ::clock_trim_aim      1.5
+set ::clock_trim_most     2
+
+# Swaps of the cells given to each other threshold voltage: {inst master slow fast}
+proc flavour_swaps {insts pin} {
+  set db [ord::get_db]
+  set swaps {}
+  set base_slow [get_property [get_pins $pin] arrival_max_rise]
+  set base_fast [get_property [get_pins $pin] arrival_min_rise]
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} {
+      continue
+    }
+    foreach other $::clock_trim_flavours {
+      if {$other eq $flavour} {
+        continue
+      }
+      $inst swapMaster [$db findMaster $stem$other]
+      lappend swaps [list $inst $stem$other \
+        [expr {[get_property [get_pins $pin] arrival_max_rise] - $base_slow}] \
+        [expr {[get_property [get_pins $pin] arrival_min_rise] - $base_fast}]]
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
+  return $swaps
+}
+
+# Best set of up to clock_trim_most swaps, on different cells, for what is
+# left {slow fast}: the least worst corner plus 0.2 ps a swap. Gives
+# {worst swaps left_slow left_fast}; no swap where the left part is within
+# clock_trim_aim.
+proc best_swaps {swaps left} {
+  lassign $left slow fast
+  set worst [expr {max(abs($slow), $::clock_fast_weight * abs($fast))}]
+  set best [list $worst {} $slow $fast]
+  if {$worst <= $::clock_trim_aim} {
+    return $best
+  }
+  set best_cost $worst
+  set sets [lmap swap $swaps {list $swap}]
+  if {$::clock_trim_most >= 2} {
+    for {set i 0} {$i < [llength $swaps]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $swaps]} {incr j} {
+        if {[lindex $swaps $i 0] ne [lindex $swaps $j 0]} {
+          lappend sets [list [lindex $swaps $i] [lindex $swaps $j]]
+        }
+      }
+    }
+  }
+  foreach choice $sets {
+    set left_slow [expr {$slow + [tcl::mathop::+ 0 {*}[lmap swap $choice {lindex $swap 2}]]}]
+    set left_fast [expr {$fast + [tcl::mathop::+ 0 {*}[lmap swap $choice {lindex $swap 3}]]}]
+    set choice_worst [expr {max(abs($left_slow), $::clock_fast_weight * abs($left_fast))}]
+    set cost [expr {$choice_worst + 0.2 * [llength $choice]}]
+    if {$cost < $best_cost} {
+      set best [list $choice_worst $choice $left_slow $left_fast]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc describe_swaps {swaps} {
+  if {![llength $swaps]} {
+    return "no swap"
+  }
+  return [join [lmap swap $swaps {format "%s to %s (%+.1f, %+.1f ps)" [[lindex $swap 0] getName] {*}[lrange $swap 1 3]}] ", "]
+}
+
 # Adds cells of one kind at the start of a chain, where each drives the
 # next cell of the chain as the measured ones do; sinks are the chain's loads
 # when it is empty

@@ -222,6 +222,31 @@ proc read_arrivals {corner} {
   return $means
 }
 
+# The change of a chain for an offset {slow fast}: of its changes of least
+# cost, each with the best threshold voltage swaps on the cells given that it
+# keeps (top_clock_report.tcl), measured at pin. Gives {counts left_slow
+# left_fast swaps trimmed_slow trimmed_fast}.
+proc trimmed_change {chain kinds offset insts pin} {
+  set swaps_all [flavour_swaps $insts $pin]
+  set best ""
+  foreach ranked [ranked_changes [chain_changes $chain [chain_kinds $chain $kinds]] $offset 20] {
+    lassign $ranked cost worst added counts left_slow left_fast
+    set gone [removed_by $chain $kinds $counts]
+    set kept {}
+    foreach swap $swaps_all {
+      if {[[lindex $swap 0] getName] ni $gone} {
+        lappend kept $swap
+      }
+    }
+    lassign [best_swaps $kept [list $left_slow $left_fast]] trim_worst swaps trim_slow trim_fast
+    set total [expr {$cost - $worst + $trim_worst + 0.2 * [llength $swaps]}]
+    if {$best eq "" || $total < [lindex $best 0]} {
+      set best [list $total $counts $left_slow $left_fast $swaps $trim_slow $trim_fast]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
 proc clock_balance {} {
   upvar 1 block block ring_mux ring_mux
   unset_timing_derate
@@ -247,18 +272,24 @@ proc clock_balance {} {
   set nets {}
   set row_moves {}
   set additions {}
+  set trims {}
   foreach row $rows pin $row_pins chain $row_chains {
     set copies [lmap iterm [lindex $row 2] {[$iterm getInst] getName}]
     set offset {}
     foreach means [list $slow $fast] {
       lappend offset [expr {[mean [lmap copy $copies {dict get $means $copy}]] - [dict get $means all]}]
     }
-    lassign [best_change [chain_changes $chain [chain_kinds $chain $kinds]] $offset] worst added counts left_slow left_fast
-    lappend row_moves [list [expr {$left_slow - [lindex $offset 0]}] [expr {$left_fast - [lindex $offset 1]}]]
+    set driver [lindex $row 1]
+    lassign [trimmed_change $chain $kinds $offset [concat $chain [list $driver]] "[$driver getName]/Y"] \
+      counts left_slow left_fast swaps trim_slow trim_fast
+    lappend row_moves [list [expr {$trim_slow - [lindex $offset 0]}] [expr {$trim_fast - [lindex $offset 1]}]]
     lappend additions [list $pin partition_clock_delay* [change_chain $block $pin partition_clock_delay* $kinds $counts \
-      removed nets] [[lindex $row 1] getLocation] partition_clock_delay]
+      removed nets] [$driver getLocation] partition_clock_delay]
+    lappend trims {*}$swaps
     puts [format "Clock balance: row at %.1f um %+.1f ps at SS, %+.1f ps at FF; %s; left %+.1f and %+.1f ps" \
       [lindex $row 0] {*}$offset [describe_counts $kinds $counts] $left_slow $left_fast]
+    puts [format "Clock balance: row at %.1f um %s; left %+.1f and %+.1f ps" [lindex $row 0] [describe_swaps $swaps] \
+      $trim_slow $trim_fast]
   }
 
   # Groups on what their rows leave
@@ -270,11 +301,15 @@ proc clock_balance {} {
     lassign [lindex $row_moves $arm] move_slow move_fast
     set offset [list [expr {[dict get $slow $group] - [dict get $slow all] + $move_slow}] \
                      [expr {[dict get $fast $group] - [dict get $fast all] + $move_fast}]]
-    lassign [best_change [chain_changes $chain [chain_kinds $chain $kinds]] $offset] worst added counts left_slow left_fast
+    lassign [trimmed_change $chain $kinds $offset [concat $chain [list $inst]] "[$inst getName]/Y"] \
+      counts left_slow left_fast swaps trim_slow trim_fast
     lappend additions [list $pin group_clock_delay* [change_chain $block $pin group_clock_delay* $kinds $counts \
       removed nets] [$inst getLocation] group_clock_delay]
+    lappend trims {*}$swaps
     puts [format "Clock balance: group %-7s %+.1f ps at SS, %+.1f ps at FF; %s; left %+.1f and %+.1f ps" \
       $group {*}$offset [describe_counts $kinds $counts] $left_slow $left_fast]
+    puts [format "Clock balance: group %-7s %s; left %+.1f and %+.1f ps" $group [describe_swaps $swaps] \
+      $trim_slow $trim_fast]
   }
 
   # Ring tree; it counts in shift mode, where the scan clock drives both trees
@@ -307,7 +342,11 @@ proc clock_balance {} {
         [list [microns $x] [expr {[microns $y] + 2.0}]] ring_clock_delay
     }
   }
-  puts "Clock balance: [llength $removed] delay cells removed"
+  set db [ord::get_db]
+  foreach swap $trims {
+    [lindex $swap 0] swapMaster [$db findMaster [lindex $swap 1]]
+  }
+  puts "Clock balance: [llength $removed] delay cells removed, [llength $trims] threshold voltage swaps"
   return $nets
 }
 
@@ -521,6 +560,7 @@ proc output_hold_chain {block port} {
 }
 
 proc flat_outputs {block setup hold margin recover} {
+  set ::flat_output_left [dict create]
   set removed {}
   set nets {}
   set ports 0
@@ -553,6 +593,7 @@ proc flat_outputs {block setup hold margin recover} {
       incr ports
       puts [format "Flat: %s setup %.1f, hold %.1f ps after" $port $setup_slack $hold_slack]
     }
+    dict set ::flat_output_left $port [list $setup_slack $hold_slack]
   }
   if {[llength $removed]} {
     remove_buffers {*}$removed
@@ -598,6 +639,95 @@ proc flat_outputs {block setup hold margin recover} {
   }
   puts "Flat: $restored port buffers put back"
   return $nets
+}
+
+# Buffers of the top on the single-load chain that drives an output port,
+# from the port up
+proc output_chain {block port} {
+  set chain {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|HB)} [$master getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      break
+    }
+  }
+  return $chain
+}
+
+# An output whose flat setup at SS, after its hold buffers came off, stays
+# under ECO_FLAT_SETUP_TARGET gets faster buffers on the top's part of its
+# path, one threshold voltage at a time, the swap of most gain on the views
+# first, while its flat hold keeps ECO_FLAT_RECOVER_MARGIN. A slice output
+# reached the port through an RVT BUFx2 of 69.0 ps at SS, behind the
+# partition's output buffer on a wire of 10.9 fF, and met setup flat by
+# 7.6 ps (run r07). A swap keeps the cell's footprint and wires.
+proc flat_output_faster {block target recover} {
+  set ports 0
+  set swaps 0
+  set short 0
+  foreach port [lsort [dict keys $::flat_output_left]] {
+    lassign [dict get $::flat_output_left $port] setup_left hold_left
+    if {$setup_left >= $target} {
+      continue
+    }
+    set chain [output_chain $block $port]
+    set made 0
+    while {$setup_left < $target} {
+      set setup_now [get_property [get_ports $port] slack_max]
+      set hold_now  [get_property [get_ports $port] slack_min]
+      set best ""
+      foreach inst $chain {
+        set cell [get_cells [$inst getName]]
+        set master [get_property $cell ref_name]
+        set faster [faster_master $master]
+        if {$faster eq ""} {
+          continue
+        }
+        replace_cell $cell $faster
+        set gain [expr {[get_property [get_ports $port] slack_max] - $setup_now}]
+        set cost [expr {$hold_now - [get_property [get_ports $port] slack_min]}]
+        replace_cell $cell $master
+        if {$gain > 0.1 && $hold_left - $cost >= $recover && ($best eq "" || $gain > [lindex $best 2])} {
+          set best [list $cell $faster $gain $cost]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best cell faster gain cost
+      replace_cell $cell $faster
+      set setup_left [expr {$setup_left + $gain}]
+      set hold_left  [expr {$hold_left - $cost}]
+      incr made
+    }
+    if {$made} {
+      incr ports
+      incr swaps $made
+      puts [format "Flat: %s %d faster cells, setup %.1f, hold %.1f ps after" $port $made $setup_left $hold_left]
+    }
+    if {$setup_left < $target} {
+      incr short
+      puts [format "Flat: %s setup %.1f ps, under %.1f with no faster cell left" $port $setup_left $target]
+    }
+  }
+  puts "Flat: $swaps cells made faster on $ports output paths, $short left under $target ps"
 }
 
 # Hold buffers on the single-load chain that an input port drives
@@ -873,51 +1003,82 @@ proc flat_input_budget {outside boundaries hold recover margin} {
   return $nets
 }
 
-# Where a cell behind an input's buffer costs the input's setup, one goes
-# ahead of the first load on the input's earliest path instead, up to three
-# times. A cell behind input12 would have cost link_addr[1] 16.5 ps of setup
-# for its many loads; one at the adder input on its shift hold path cost
-# none (run t33).
+# Where a cell behind an input's buffer costs the input's setup, cells go
+# on the input's earliest path instead, up to three: each at the first input
+# pin after the buffer where it leaves ECO_FLAT_INPUT_SETUP at its own
+# output, which counts every path through it, other inputs' paths too, of
+# the highest threshold voltage that does. The gain is read on that path,
+# from the port to its endpoint. A cell behind input12 would have cost
+# link_addr[1] 16.5 ps of setup for its many loads; one at the adder input
+# on its shift hold path cost none (run t33). Only the first load was
+# tried, judged by the port's own slacks: on link_addr[11] the cell there
+# came off for setup, and the input kept its miss of 1.4 ps (run r07).
 proc flat_input_branch {block port buffer need} {
-  set before_hold [get_property [get_ports $port] slack_min]
+  set guard $::env(ECO_FLAT_INPUT_SETUP)
+  set first [lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0]
+  if {$first eq ""} {
+    return 0
+  }
+  set endpoint [get_full_name [[$first path] pin]]
+  set before [get_property $first slack]
+  set added {}
+  set gain 0.0
   for {set count 0} {$count < 3} {incr count} {
-    set path [[lindex [find_timing_paths -from [get_ports $port] -path_delay min] 0] path]
-    set pins [$path pins]
+    set path_end [lindex [find_timing_paths -from [get_ports $port] -to [get_pins $endpoint] -path_delay min] 0]
+    set pins [[$path_end path] pins]
     if {[get_full_name [lindex $pins 0]] ne $port} {
       set pins [lreverse $pins]
     }
-    set load ""
+    set loads {}
     set past 0
     foreach pin $pins {
-      if {$past && [get_property $pin direction] eq "input"} {
-        set load $pin
-        break
+      if {$past && ![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        lappend loads $pin
       }
       if {[get_full_name $pin] eq "[$buffer getName]/Y"} {
         set past 1
       }
     }
-    if {$load eq ""} {
-      return 0
+    set placed ""
+    foreach load $loads {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell [lindex $::hold_fix_cells 0] -load_pins $load -location [list [microns $x] [microns $y]] \
+        -buffer_name flat_hold -net_name flat_hold_net
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]]
+      set kept ""
+      foreach master $::hold_fix_cells {
+        replace_cell $cell $master
+        set setup [get_property [get_pins [get_full_name $cell]/Y] slack_max]
+        if {$setup eq "" || $setup >= $guard} {
+          set kept $master
+          break
+        }
+      }
+      if {$kept eq ""} {
+        remove_buffers [get_full_name $cell]
+        continue
+      }
+      replace_cell $cell $kept
+      set placed [get_full_name $cell]
+      break
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell [lindex $::hold_fix_cells 0] -load_pins $load -location [list [microns $x] [microns $y]] \
-      -buffer_name flat_hold -net_name flat_hold_net
-    set setup [get_property [get_ports $port] slack_max]
-    if {$setup ne "" && $setup < $::env(ECO_FLAT_INPUT_SETUP)} {
-      remove_buffers [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] \
-        -filter "direction == output"]]]
-      return 0
+    if {$placed eq ""} {
+      break
     }
-    set gain [expr {[get_property [get_ports $port] slack_min] - $before_hold}]
+    lappend added $placed
+    set gain [expr {[get_property [lindex [find_timing_paths -from [get_ports $port] -to [get_pins $endpoint] \
+      -path_delay min] 0] slack] - $before}]
     if {$gain >= $need} {
-      puts [format "Flat: %s needs %.1f ps, %d cells on its earliest paths give %.1f ps, setup %.1f ps" \
-        $port $need [expr {$count + 1}] $gain $setup]
-      return 1
+      break
     }
   }
-  return 0
+  if {![llength $added]} {
+    return 0
+  }
+  puts [format "Flat: %s needs %.1f ps to %s, %d cells on its earliest path give %.1f ps, setup %.1f ps" \
+    $port $need $endpoint [llength $added] $gain [get_property [get_ports $port] slack_max]]
+  return [expr {$gain >= $need}]
 }
 
 # Delay cells behind the input buffer of each input that misses flat hold,
@@ -985,7 +1146,7 @@ proc flat_inputs {block hold margin} {
     if {$kept eq ""} {
       remove_buffers [get_full_name $inst]
       if {![flat_input_branch $block $port $buffer $need]} {
-        puts [format "Flat: %s needs %.1f ps of hold, left by setup" $port $need]
+        puts [format "Flat: %s needs %.1f ps of hold, not reached within setup" $port $need]
       } else {
         incr added
       }
@@ -1058,7 +1219,7 @@ proc flat_output_hold {block hold setup margin} {
     if {$kept eq ""} {
       remove_buffers [get_full_name $inst]
       if {![flat_input_branch $block $port $buffer $need]} {
-        puts [format "Flat: %s needs %.1f ps of hold, left by setup" $port $need]
+        puts [format "Flat: %s needs %.1f ps of hold, not reached within setup" $port $need]
       } else {
         incr added
       }
@@ -1196,6 +1357,7 @@ switch -glob $step {
       set boundaries [input_boundaries $flat_outside]
       set removed_nets [flat_outputs $block $flat_setup $flat_hold $::env(ECO_FLAT_MARGIN) \
         $::env(ECO_FLAT_RECOVER_MARGIN)]
+      flat_output_faster $block $::env(ECO_FLAT_SETUP_TARGET) $::env(ECO_FLAT_RECOVER_MARGIN)
       lappend removed_nets {*}[flat_input_recover $block $flat_hold $::env(ECO_FLAT_INPUT_RECOVER_MARGIN)]
       set ::flat_budget_removed {}
       lappend removed_nets {*}[flat_input_budget $flat_outside $boundaries $flat_hold \

@@ -146,9 +146,14 @@ export ECO_FLAT_RECOVER_MARGIN  = 10
 export ECO_FLAT_INPUT_RECOVER_MARGIN = 8
 
 # Setup that an input keeps on the views where the last stage delays it for
-# flat hold. Sign-off read 5.4 ps less on one such path than the stage's
-# session (run t24).
-export ECO_FLAT_INPUT_SETUP          = 10
+# flat hold: the flat setup margin targeted since release 1.4.
+# Sign-off read 5.4 ps less on one such path than the stage's session (run
+# t24), and with 10 the link inputs kept 12.1 ps flat (run r07).
+export ECO_FLAT_INPUT_SETUP          = 15
+
+# Flat setup at SS that an output's path is made faster for, on the top's
+# cells between the partition and the port (release 1.4's target)
+export ECO_FLAT_SETUP_TARGET         = 15
 
 # Budgets of the top inputs that enter a partition, ps (Constraints, section
 # 5), and what the last stage keeps below them where it makes their cells
