@@ -98,22 +98,20 @@ of the mean of all main-clock registers at SS and FF (Specification,
 section 5). That mean is the block's clock insertion from the clk pin, to
 which the flit layer's and the mesh's clocks are balanced. It is given
 below, nominal and flat on the sign-off command's extraction of both
-levels, with the offsets of the register groups (release run r06). The
-partitions' clock gates of release 1.4 put one more stage on the clock path
-of a gated register, and the insertion is 44.8 ps (SS) and 29.0 ps (FF)
-longer than in release 1.3 (496.6 and 329.8 ps, run r04); TT was not read
-in r06.
+levels, with the offsets of the register groups (release run r08).
 
 ======  =========  ===============================
 Corner  Insertion  Groups from the insertion
 ======  =========  ===============================
-SS      541.4 ps   -4.0 to +4.5 ps
-FF      358.8 ps   -4.4 to +1.4 ps
+SS      526.8 ps   -2.3 to +2.9 ps
+TT      413.1 ps   -2.1 to +1.2 ps
+FF      348.6 ps   -1.9 to +1.2 ps
 ======  =========  ===============================
 
-ring_clk reaches its 125 registers at 506.3 ps (SS), 394.6 ps (TT) and
-330.5 ps (FF) from its pin (run r04), through the same multiplexer kind, and in shift
-mode scan_clk drives both trees from one pin.
+ring_clk reaches its 129 registers at 530.6 ps (SS), 413.5 ps (TT) and
+346.8 ps (FF) from its pin (nominal, flat, release run r08), through the
+same multiplexer kind, and in shift mode scan_clk drives both trees from
+one pin.
 
 3 Reset sequencing
 ==================
@@ -268,9 +266,8 @@ bumps to partition pins  2.0%   1.37%, worse rail     r04
 inside a partition       0.5%   0.33%, worse rail     r04
 =======================  =====  ====================  ===
 
-Sign-off reported 306.70 mW for the bridge and 34.97 mW for one partition
-at TT under the workload (release run r06; 401.40 and 46.70 mW in release
-1.3). Each register file counts with the specification's estimate of
+Sign-off reported 302.51 mW for the bridge and 34.48 mW for one partition
+at TT under the workload (release run r08). Each register file counts with the specification's estimate of
 1.2 mW (64x64) or 0.5 mW (32x46), 21.2 mW a partition, which the sign-off
 command adds because the project's run-time copies of the register file
 views carry no power tables. The kit's own typical views of both register
@@ -278,27 +275,27 @@ files state a cell leakage of 128.9 uW each, 2.58 mW a partition and
 20.6 mW for the 160 macros. The estimate is taken to include that
 leakage, since it stands for the whole macro. The table below splits the
 figures by the role of each cell, from the sign-off command's own
-per-instance power (runs/r06_power.txt). The registers' clock pins count
+per-instance power (runs/r08_power.txt). The registers' clock pins count
 with the internal power that the registers draw with every other pin still.
 
 ==============================  ==============  ==================
 Role, TT                        Partition (mW)  Top's own (mW)
 ==============================  ==============  ==================
-clock tree cells                3.966           3.921
-clock gates                     0.295           0.302
-register clock pins             1.998           5.371
-registers, other pins           0.556           2.903
-logic                           2.579           1.290
-hold cells                      0.668           1.138
-repeaters and port buffers      3.664           11.935
-standard-cell leakage           0.024           0.047
-register files (estimate)       21.223          \-
-eight partitions                \-              279.791
-total (sign-off figure)         34.974          306.699
+clock tree cells                3.599           3.877
+clock gates                     0.300           0.305
+register clock pins             2.005           5.376
+registers, other pins           0.540           2.929
+logic                           2.465           1.186
+hold cells                      0.617           1.067
+repeaters and port buffers      3.705           11.879
+standard-cell leakage           0.024           0.042
+register files (estimate)       21.225          \-
+eight partitions                \-              275.850
+total (sign-off figure)         34.481          302.513
 ==============================  ==============  ==================
 
 The partition's clock network (tree cells, gates and register clock pins)
-draws 6.26 mW, against 18.66 mW in release 1.3. 6,745 of its 7,856
+draws 5.91 mW, against 18.66 mW in release 1.3. 6,745 of its 7,856
 register clock pins are behind one of 437 inferred clock gates
 (Specification, section 5.1), and the gated banks open in the workload as
 listed below, from the activity of the sign-off command's power run. Each
@@ -316,9 +313,9 @@ quiet time counter                   1      9          0       6.78%
 register file clocks (instantiated)  4      0          20      3.76%
 ===================================  =====  =========  ======  ========
 
-The standard-cell leakage at SS (0.63 V, 100 C) is 200.1 uW a partition and
-339.0 uW for the top's own cells, 1,940 uW for the bridge (296.2, 333.7 and
-2,703 uW in release 1.3). 746 of the top's 3,696 register clock pins are
+The standard-cell leakage at SS (0.63 V, 100 C) is 197.9 uW a partition and
+315.9 uW for the top's own cells, 1,899 uW for the bridge (296.2, 333.7 and
+2,703 uW in release 1.3). 745 of the top's 3,700 register clock pins are
 behind a clock gate, open in 45.1% of the workload's cycles.
 
 8 M6 tracks reserved for the top
@@ -360,25 +357,25 @@ same extraction as the views.
 The top's last layout stage repairs each port against flat timing of both
 levels, so the views and the flat reading differ at the ports by a measured
 model error (Constraints and port budgets, section 6). On the views the
-top keeps +17.7 ps of setup slack at SS and +6.9 ps of hold slack
-(release run r04). Flat timing of that top with eight copies of the
+top keeps +12.1 ps of setup slack at SS and +3.5 ps of hold slack
+(release run r08). Flat timing of that top with eight copies of the
 partition, both read with the sign-off extraction of each corner, gave the
-worst slacks below (run r04, mbist as func).
+worst slacks below (run r08, mbist as func).
 
 =====  ======  ==========  =========
 Mode   Corner  Setup       Hold
 =====  ======  ==========  =========
-func   SS      +16.4 ps    +24.9 ps
-func   FF      +151.5 ps   +7.2 ps
-shift  SS      +579.0 ps   +21.6 ps
-shift  FF      +625.5 ps   +6.7 ps
+func   SS      +12.6 ps    +20.3 ps
+func   FF      +145.8 ps   +5.3 ps
+shift  SS      +593.2 ps   +18.5 ps
+shift  FF      +630.8 ps   +3.0 ps
 =====  ======  ==========  =========
 
 Every flat path meets timing, every port group of the partition stays
 within its budget outside the partition (the credit inputs, the closest,
-take 386.4 ps against 390 ps), and every partition copy and group of top
+take 388.1 ps against 390 ps), and every partition copy and group of top
 registers lies within 5 ps of the mean clock arrival, so flat timing passes
-in all six readings (run r04). The slice ports' 330 ps
+in all six readings (run r08). The slice ports' 330 ps
 budgets (Interface, section 1) are met on the views and in flat timing.
 
 10 Hand-off files
@@ -387,7 +384,7 @@ budgets (Interface, section 1) are met on the views and in flat timing.
 ``make handoff`` builds both levels, writes the top's views, extracts both
 levels with the sign-off command's parasitics stage, and collects the files
 below in ``build/handoff/``, those of a level in a folder named stash_partition
-or stash_bridge. Run r04 records the target on the release layouts.
+or stash_bridge. Run r08 records the target on the release layouts.
 
 ==========================================  ====================================================
 File                                        Content

@@ -104,3 +104,5 @@ ci10,2026-12-24,301ffd5,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone with 
 t42,2026-12-24,uncommitted,both,release,1.1,0.0,0.85,0,0,,,"make -j2 signoff JOBS=6 on the reset repair without the ring station's outright clear at power-on (development run, no --record): SIGNOFF PASS partition (29 checks, record included), top 29 passed with record failing against the r06 figures (cell area); partition +6.680/+5.063 ps equal to r07, top +1.104/+0.852 ps, worst path u_dispatch.bus_data_q[44] to the relay station; flat timing not reached"
 r07,2026-12-24,875dc5a,both,release,7.6,0.0,-1.4,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 83 min, make exit 2 (flat timing): SIGNOFF PASS at both levels (28 and 29 checks), partition +6.680/+5.063 ps, top +11.056/+2.057 ps; flat FAIL func/mbist SS (configuration group clock -5.4 ps against 5) and shift FF (hold -1.4 ps, link_addr[11]); budgets all within (credit inputs 387.5/390); scan, four-state, MBIST, power breakdown, mutant proofs and enable mutants pass; power 34.48 and 302.61 mW; make handoff passes with the check fixed in c703ef3"
 ci11,2026-12-24,f7f381d,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone of the release 1.5 records with an empty HOME, the machine otherwise idle: pass in 2,162 s (36.0 min), over the 30-minute aim; top through detailed routing 1,390 s beside mutants 983 s, routed-top sign-off 381 s"
+t43,2026-12-24,uncommitted,stash_bridge,release,12.6,0.0,3.0,0,,,,"the code of 17ddc74 before its commit, on a copy of r07's build, top restarted at the sign-off rounds with the clock chains' threshold voltage trim, faster slice output buffers and input hold cells along the earliest path (development run): flat timing passes all six readings, arrivals -2.3 to +2.9 ps SS and -1.9 to +1.2 ps FF, configuration group -0.0 ps SS; sign-off parasitics and slack only: top +12.067/+3.519 ps; 3,183 hold buffers at the top; a second pass with the row drivers' trim gave the same layout"
+r08,2026-12-25,17ddc74,both,release,12.6,0.0,3.0,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 84 min, make exit 0: SIGNOFF PASS at both levels (28 and 29 checks), partition +6.680/+5.063 ps (equal to r07), top +12.067/+3.519 ps; flat timing PASS in all six readings (setup +12.6, hold +3.0 ps, arrivals within -2.3 to +2.9 ps); scan, four-state, MBIST, power breakdown, mutant proofs and enable mutants pass; power 34.48 and 302.51 mW; 3,183 hold buffers at the top"

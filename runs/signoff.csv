@@ -4,19 +4,19 @@ stash_bridge,bench_ingress_latency_cycles,9
 stash_bridge,bench_mbist_cycles,2603
 stash_bridge,bench_occupancy_loop_cycles,4
 stash_bridge,bench_stash_gbps,48.01
-stash_bridge,cell_area_um2,3856.4
+stash_bridge,cell_area_um2,3833.05
 stash_bridge,core_area_um2,165633
 stash_bridge,die_area_um2,165753
 stash_bridge,excepted_endpoints,138
 stash_bridge,exceptions,16
-stash_bridge,hold_slack_ns,0.002057
+stash_bridge,hold_slack_ns,0.003519
 stash_bridge,max_delays_ns,0.6667
 stash_bridge,period_ns,0.6667
-stash_bridge,power_mw,302.613
-stash_bridge,setup_slack_ns,0.011056
+stash_bridge,power_mw,302.513
+stash_bridge,setup_slack_ns,0.012067
 stash_bridge,synth_cells,9236
 stash_bridge,timed_endpoints,67002
-stash_bridge,wire_length_um,469868
+stash_bridge,wire_length_um,470018
 stash_partition,bench_hot_slice_gbps,48
 stash_partition,bench_ingress_latency_cycles,9
 stash_partition,bench_mbist_cycles,2603

@@ -11,32 +11,43 @@ stashes non-allocating, and a register ring on its own clock holds the
 configuration. The block is built in ASAP7 at 1.5 GHz with memory BIST and
 full scan, as a top level with its spine and eight copies of one hardened
 partition that holds 20 register-file macros (160 in all). The routed
-design has 276,620 cells in release 1.5 (8 x 30,271 in the partitions and
-34,452 at the top), against 335,112 in release 1.3: the clock gates of
+design has 276,472 cells in release 1.6 (8 x 30,271 in the partitions and
+34,304 at the top), against 335,112 in release 1.3: the clock gates of
 release 1.4 took the enable multiplexers of 6,464 registers.
 
-![Top level, routed (release run r07)](doc/images/stash_bridge_routed.png)
+![Top level, routed (release run r08)](doc/images/stash_bridge_routed.png)
 
-The pictures in doc/images are drawn from the layouts of release run r07.
+The pictures in doc/images are drawn from the layouts of release run r08
+(the partition and the placed top are those of run r07, to the digit).
 
 ## Status
 
-Release 1.5 is built by `make -j2 signoff` from a clean checkout of commit
-875dc5a beside the locked limits and bench (run r07). The sign-off command
+Release 1.6 is built by `make -j2 signoff` from a clean checkout of commit
+17ddc74 beside the locked limits and bench (run r08). The sign-off command
 gives **SIGNOFF PASS at both levels**: the partition with 28 checks and the
 top, with eight copies of that partition, with 29, the lock check
-included. The bench, with its new cases of the shortest reset pulses, the
-scan shift, four-state and MBIST simulations of the routed netlists, the
-mutant proofs, the clock gate enable mutants and the power breakdown pass,
-and `make handoff` passes in the release checkout with its check as of
-commit c703ef3. **Flat timing fails** in three of its six readings, so
-release 1.5 is not signed off by the project's own definition: every budget
-is met, but the ring station's 26 main-side configuration registers take
-their clock 5.4 ps ahead of the mean of all main-clock registers against
-the 5 ps window in func and mbist at SS, and one link input misses flat
-hold in shift mode at FF by 1.4 ps. Both stand in signoff/pending. Release
-1.3 (commit e27ebc6, run r05) remains the last release that passes every
-check, and stays buildable from its tag.
+included. **Flat timing passes** in all six readings, every clock arrival
+group within 5 ps of the mean, and the bench, the scan shift, four-state and
+MBIST simulations of the routed netlists, the mutant proofs, the clock gate
+enable mutants and the power breakdown pass, so release 1.6 passes every
+check of the project (signoff/pending is empty). `make handoff` passes in
+the release checkout. Figures below are from run r08 unless another run is
+named.
+
+Release 1.6 changes only the top's last layout stages, to mend three flat
+readings that release 1.5 had made worse (runs r07, t43). The clock balance
+on sign-off's extraction now trims each row's and group's delay chain by
+the threshold voltage of up to two of its cells or its root buffer, each
+swap measured in place at SS and FF, where whole cells move a group 9 to
+29 ps: the configuration group had stayed 5.4 ps ahead at SS and is now
+within 0.7 ps at both corners. The repair against flat timing makes the
+top's buffers of a slice output faster where its flat setup stays under
+15 ps (85 port buffers), and puts an input's flat hold cells on its
+earliest path wherever setup through the cell keeps 15 ps. Flat setup went
+from +7.6 to +12.6 ps, flat hold from -1.4 to +3.0 ps, the top's sign-off
+slack from +11.1/+2.1 to +12.1/+3.5 ps, and the hold buffers at the top
+from 4,051 to 3,183. The RTL, the bench, the constraints and the partition
+are those of release 1.5.
 
 Release 1.5 repairs the reset pulses of the minimum length (Specification,
 section 6; Interface, section 7). A pulse of 2 periods ends before the
@@ -108,30 +119,29 @@ Release 1.2 changed the top against release 1.1 as follows:
   seen to refute three that are not (run e08), and the bist_done check is
   part of the partition's counted bench.
 
-Closed in release 1.5 (run r07): specification, interface and integration
-notes with the reset behaviour at the ports, design review findings 31 to
-33, RTL and bench of the reset repair (48.01 GB/s, latency 9 and 4 cycles,
-MBIST 2,603 cycles), mutants and coverage at both levels, constraints of
-both levels in all three modes, both floorplans, grids, scan (136 chains
-intact), clock trees, routing with no router violation, GDS and hand-off
-views of both levels, every check of the sign-off command at both levels,
-the equivalence proofs, the power targets and the power breakdown. Open:
-flat timing (below).
+Closed in release 1.6 (run r08): specification, interface and integration
+notes, RTL and bench (48.01 GB/s, latency 9 and 4 cycles, MBIST 2,603
+cycles), mutants and coverage at both levels, constraints of both levels in
+all three modes, both floorplans, grids, scan (136 chains intact), clock
+trees with every arrival group within 5 ps of the mean, routing with no
+router violation, GDS and hand-off views of both levels, every check of the
+sign-off command at both levels, flat timing in all six readings, the
+equivalence proofs, the power targets and the power breakdown. Open: the
+margins below.
 
 Open and known limits (details in `runs/`):
 
-- flat timing (signoff/pending): the 26 main-side configuration
-  registers take their clock 5.4 ps ahead of the mean of all main-clock
-  registers at SS against the 5 ps window, and one link input misses flat
-  hold in shift mode at FF by 1.4 ps (run r07). The link input's shift hold
-  has missed since release 1.4 (four attempts in runs t39 to t41 and p21);
-  the configuration group's offset is new with the partition clock arrival
-  of release 1.5 (239.0 ps at SS against 254.3) and was not traced;
 - the top's margins of release 1.3 are not all kept: sign-off setup
-  +11.1 ps against +15.0, flat setup +7.6 ps against +15.0, and 4,051 hold
-  buffers at the top against 3,148 (1,506 link inputs, 1,009 top logic, 775
-  slice outputs, 573 occupancy). Top hold (+2.057 ps), the top's own
-  leakage (309.8 uW) and its SLVT share (8.4%) are within them again;
+  +12.1 ps against +15.0, flat setup +12.6 ps against +15.0, and 3,183 hold
+  buffers at the top against 3,148 (1,388 link inputs, 1,009 top logic, 573
+  occupancy, 76 credit, 60 ring, 42 scan, 33 slice outputs). The worst flat
+  setup is a credit input whose path runs 177 ps through the partition's
+  own input and hold buffers, which the top's stages cannot shorten (run
+  r08). Top hold (+3.519 ps), the top's own leakage (315.9 uW) and its SLVT
+  share (9.1%, 3,128 of 34,304 cells) are within them;
+- the south group of top registers sits +2.9 ps at SS and -1.9 ps at FF from
+  the mean, within the window; a threshold voltage swap moves both corners
+  the same way and cannot narrow it;
 - one mutant of the clock gate enables survives the bench: with the slice
   data register's enable left without the BIST compare term, no run reads
   slice_data during MBIST (tools/mutants, listed as surviving; no bench
@@ -166,7 +176,7 @@ Release 1.4 changes the partition's tracker, output stage, slice and BIST
 engine for clock gating (commit b8550e2), with the bench held fixed.
 Release 1.5 changes the reset unit, ingress, ring station and output stage
 for the shortest reset pulses (commit 048a680), with new bench cases
-(commit eba532a).
+(commit eba532a). Release 1.6 changes no RTL.
 
 ## Releases
 
@@ -179,45 +189,46 @@ for the shortest reset pulses (commit 048a680), with new bench cases
 | 1.3 | e27ebc6 (its records tagged v1.3) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes, slacks equal to release 1.2.1 | r05 |
 | 1.4 | 8e66b79 (its records tagged v1.4) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: credit inputs 396.3 ps against 390, one shift hold path -0.6 ps at FF; every other slack, budget and clock arrival met | r06 |
 | 1.5 | 875dc5a (its records tagged v1.5) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | fails: configuration group clock 5.4 ps ahead against 5, one shift hold path -1.4 ps at FF; every budget and other slack met | r07 |
+| 1.6 | 17ddc74 (its records tagged v1.6) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | passes: setup +12.6 ps, hold +3.0 ps, every budget met, clock arrivals -2.3 to +2.9 ps | r08 |
 
 ## Targets and results
 
-The table compares the specification's targets with the release run r07,
+The table compares the specification's targets with the release run r08,
 made by `make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record` from a clean checkout
-of commit 875dc5a. Where a figure was not measured again it names its
+of commit 17ddc74. Where a figure was not measured again it names its
 earlier run (r04). Each other figure names its run; the runs are recorded in
 `runs/` (runs.csv and one record a run). The margins "of release 1.4" are
 the targets set for that release, kept since.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, func and mbist, 666.7 ps | slack >= 0; release 1.4: partition at least +5.0 ps, top at least +15.0 ps | partition +6.7 ps, top **+11.1 ps (missed)** | r07 |
-| hold at SS and FF, every mode | slack >= 0; release 1.4: at least +1.0 ps | partition +5.1 ps (FF), top +2.1 ps (FF) | r07 |
-| flat timing, both levels, SS and FF, three modes | slack >= 0; release 1.4: setup at least +15.0 ps, hold at least +1.0 ps | **missed**: setup +7.6 ps, hold -1.4 ps (shift, FF, one link input) | r07 (flat timing) |
-| partition budgets outside, flat | within each group's budget | spine inputs 325.6/333, spine outputs 228.5/333, slice outputs 383.1/390, credit inputs 387.5/390, scan 298.0 and 330.4/460 | r07 (flat timing) |
-| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | **missed at SS**: -5.4 ps (configuration registers) to +2.9 ps, FF within; insertion 526.0 ps SS, 348.2 ps FF | r07 (flat timing) |
-| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r07 |
-| SLVT share of cells | at most 35%; release 1.4: no higher than r05 (partition 8.6%, top 9.1%) | partition 5.7%, top 8.4% | r07 (checks/vt_share.py) |
-| workload power at TT | release 1.4: partition at most 41.0 mW, top at most 357.0 mW, top's own cells no higher than 27.8 mW | partition 34.48 mW, top 302.61 mW, top's own cells 26.76 mW | r07 |
-| clock network power, partition | release 1.4: at most 12.0 mW | 5.91 mW: tree cells 3.60, gates 0.30, register clock pins 2.01 | r07 (power breakdown) |
-| gated register clock pins, partition | release 1.4: report | 6,745 of 7,856 (85.9%), open in 0.89% of cycles on average | r07 (power breakdown) |
-| standard-cell leakage at SS 100 C | release 1.4: partition at most 280 uW, top's own cells no higher than r05 (333.7 uW) | partition 197.9 uW, top's own cells 309.8 uW, bridge 1,893 uW | r07 (power breakdown) |
-| static drop, partition share | at most 0.5% | 0.33% (sign-off's figure 0.25% in r07) | r04 |
-| static drop, top share | at most 2.0% | 1.37% (sign-off's figure 1.25% in r07) | r04 |
-| ingress to slice port | at most 10 cycles | 9 | r07 (bench, latency run) |
-| occupancy loop | at most 8 cycles | 4 | r07 (bench, latency run) |
-| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r07 (bench, workload run) |
-| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r07 (bench, hot_slice run) |
-| partition utilization | 62% | 59.8%, fewer cells on the same outline (61.6% in r04) | r07 |
-| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r07 |
+| setup at SS, func and mbist, 666.7 ps | slack >= 0; release 1.4: partition at least +5.0 ps, top at least +15.0 ps | partition +6.7 ps, top **+12.1 ps (missed)** | r08 |
+| hold at SS and FF, every mode | slack >= 0; release 1.4: at least +1.0 ps | partition +5.1 ps (FF), top +3.5 ps (FF) | r08 |
+| flat timing, both levels, SS and FF, three modes | slack >= 0; release 1.4: setup at least +15.0 ps, hold at least +1.0 ps | passes; setup **+12.6 ps (margin missed**, a credit input), hold +3.0 ps (shift, FF) | r08 (flat timing) |
+| partition budgets outside, flat | within each group's budget | spine inputs 323.7/333, spine outputs 225.9/333, slice outputs 382.4/390, credit inputs 388.1/390, scan 297.6 and 325.1/460 | r08 (flat timing) |
+| one clock arrival, both levels | every partition copy and top register group within 5 ps of the mean of all main-clock registers at SS and FF | -2.3 to +2.9 ps at SS, -1.9 to +1.2 ps at FF; insertion 526.8 ps SS, 413.1 ps TT, 348.6 ps FF | r08 (flat timing) |
+| ring_clk 200 MHz, scan_clk 100 MHz | met | met in every mode and corner | r08 |
+| SLVT share of cells | at most 35%; release 1.4: no higher than r05 (partition 8.6%, top 9.1%) | partition 5.7%, top 9.1% (3,128 of 34,304 cells) | r08 (checks/vt_share.py) |
+| workload power at TT | release 1.4: partition at most 41.0 mW, top at most 357.0 mW, top's own cells no higher than 27.8 mW | partition 34.48 mW, top 302.51 mW, top's own cells 26.66 mW | r08 |
+| clock network power, partition | release 1.4: at most 12.0 mW | 5.91 mW: tree cells 3.60, gates 0.30, register clock pins 2.01 | r08 (power breakdown) |
+| gated register clock pins, partition | release 1.4: report | 6,745 of 7,856 (85.9%), open in 0.89% of cycles on average | r08 (power breakdown) |
+| standard-cell leakage at SS 100 C | release 1.4: partition at most 280 uW, top's own cells no higher than r05 (333.7 uW) | partition 197.9 uW, top's own cells 315.9 uW, bridge 1,899 uW | r08 (power breakdown) |
+| static drop, partition share | at most 0.5% | 0.33% (sign-off's figure 0.25% in r08) | r04 |
+| static drop, top share | at most 2.0% | 1.37% (sign-off's figure 1.24% in r08) | r04 |
+| ingress to slice port | at most 10 cycles | 9 | r08 (bench, latency run) |
+| occupancy loop | at most 8 cycles | 4 | r08 (bench, latency run) |
+| sustained stash rate | at least 47.5 GB/s | 48.0 GB/s | r08 (bench, workload run) |
+| one hot slice | at least 47.5 GB/s | 48.0 GB/s | r08 (bench, hot_slice run) |
+| partition utilization | 62% | 59.8%, fewer cells on the same outline (61.6% in r04) | r08 |
+| partition outline | 1:1.8, on the 8.64 and 1.728 um grids | 95.04 x 172.8 um (1:1.82) | r08 |
 | channels between rows | at most 10 um | 8.64 um | r04 |
-| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top, all 136 shifted intact | r07 (scan shift) |
-| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r07 (MBIST) |
-| clock skew at the registers | sign-off limits | partition 22.7 ps (port skew 14.4 ps), latency 239.0 ps; top 50.6 ps (set by the lockup latches), within limits | r07 |
-| mutants caught | 26 of 30, 14 of 20 in control | pass at both levels with the same three survivors, proved equivalent (6 of 6 proofs); 7 of 8 clock gate enable mutants caught, slice_data_bist surviving as listed | r07, tools/mutants |
-| cells | about 300,000 and 160 macros (an estimate) | 276,620 placed (8 x 30,271 and 34,452 at the top), 160 macros | r07 |
-| hold buffers at the top | release 1.3: at most 2,000; release 1.4: no more than 3,148 | **missed**: 4,051 (1,506 link inputs, 1,009 top logic, 775 slice outputs, 573 occupancy, 81 credit, 107 others) | r07 (hold_cells.py) |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r07 |
+| scan chains | 16 a partition, 8 at the top, within 10% | 16 x 491 a partition, 8 of 461 and 462 at the top, all 136 shifted intact | r08 (scan shift) |
+| MBIST netlist simulation | under 20,000 cycles | 2,603 cycles, stuck bit found | r08 (MBIST) |
+| clock skew at the registers | sign-off limits | partition 22.7 ps (port skew 14.4 ps), latency 239.0 ps; top 49.4 ps (set by the lockup latches), within limits | r08 |
+| mutants caught | 26 of 30, 14 of 20 in control | pass at both levels with the same three survivors, proved equivalent (6 of 6 proofs); 7 of 8 clock gate enable mutants caught, slice_data_bist surviving as listed | r08, tools/mutants |
+| cells | about 300,000 and 160 macros (an estimate) | 276,472 placed (8 x 30,271 and 34,304 at the top), 160 macros | r08 |
+| hold buffers at the top | release 1.3: at most 2,000; release 1.4: no more than 3,148 | **missed**: 3,183 (1,388 link inputs, 1,009 top logic, 573 occupancy, 76 credit, 60 ring, 42 scan, 33 slice outputs, 2 partition pins) | r08 (hold_cells.py) |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | r08 |
 
 ## Repository
 
