@@ -106,3 +106,4 @@ r07,2026-12-24,875dc5a,both,release,7.6,0.0,-1.4,0,0,,,"make -j2 signoff JOBS=6 
 ci11,2026-12-24,f7f381d,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone of the release 1.5 records with an empty HOME, the machine otherwise idle: pass in 2,162 s (36.0 min), over the 30-minute aim; top through detailed routing 1,390 s beside mutants 983 s, routed-top sign-off 381 s"
 t43,2026-12-24,uncommitted,stash_bridge,release,12.6,0.0,3.0,0,,,,"the code of 17ddc74 before its commit, on a copy of r07's build, top restarted at the sign-off rounds with the clock chains' threshold voltage trim, faster slice output buffers and input hold cells along the earliest path (development run): flat timing passes all six readings, arrivals -2.3 to +2.9 ps SS and -1.9 to +1.2 ps FF, configuration group -0.0 ps SS; sign-off parasitics and slack only: top +12.067/+3.519 ps; 3,183 hold buffers at the top; a second pass with the row drivers' trim gave the same layout"
 r08,2026-12-25,17ddc74,both,release,12.6,0.0,3.0,0,0,,,"make -j2 signoff JOBS=6 SIGNOFF_FLAGS=--record from a clean checkout beside the locked limits and bench, 84 min, make exit 0: SIGNOFF PASS at both levels (28 and 29 checks), partition +6.680/+5.063 ps (equal to r07), top +12.067/+3.519 ps; flat timing PASS in all six readings (setup +12.6, hold +3.0 ps, arrivals within -2.3 to +2.9 ps); scan, four-state, MBIST, power breakdown, mutant proofs and enable mutants pass; power 34.48 and 302.51 mW; 3,183 hold buffers at the top"
+ci12,2026-12-25,c57d0fb,both,ci,0.0,0.0,,0,0,,,".ci/run from a fresh clone of the release 1.6 records with an empty HOME, the machine otherwise idle: pass in 1,879 s (31.3 min), over the 30-minute aim; top through detailed routing 1,160 s beside mutants 858 s, routed-top sign-off 363 s; top sign-off slack +12.067/+3.519 ps as in r08"

@@ -161,11 +161,11 @@ Open and known limits (details in `runs/`):
 - the proof of the rtl/sp_head.sv line 93 mutant holds under dispatch's
   limit of 32 queued lines per slice, which a proof wrapper states and which
   is not itself proved;
-- CI's time: 36.0 minutes on release 1.5 from a fresh clone with an empty
-  HOME, the machine otherwise idle (run ci11, pass), over its aim of 30
-  (26.4 minutes on release 1.4, run ci10): the top's layout up to detailed
-  routing took 23.2 minutes, beside the mutants (16.4 minutes), and was not
-  looked into.
+- CI's time: 31.3 minutes on release 1.6 from a fresh clone of commit
+  c57d0fb with an empty HOME, the machine otherwise idle (run ci12, pass),
+  over its aim of 30 (36.0 minutes on release 1.5, run ci11; 26.4 on
+  release 1.4, run ci10): the top's layout up to detailed routing took 19.3
+  minutes, beside the mutants (14.3 minutes), and was not looked into.
 
 RTL: the RTL was frozen at commit c65c21a. Two changes followed, each with a
 reason: commit 0ec8868 holds the row throttle's compare until the main reset
